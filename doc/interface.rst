@@ -1,0 +1,307 @@
+Beaune-PTR interface
+====================
+
+Beaune-PTR takes one binary message per core cycle from the host order queue,
+checks orders against the tables, returns one 64-bit record for every message
+and sends each accepted order to the TCP engine as tag=value text. This
+document gives what can be seen at the ports, and what a testbench needs to
+predict every output. Bit 0 of a field is its least significant bit, and byte
+0 of a word is bits 7 to 0.
+
+Ports
+-----
+
+Every port is on the core clock unless the table says otherwise.
+
+=================== ===== ========= ============================================
+port                width direction function
+=================== ===== ========= ============================================
+``core_clk``        1     in        core clock, 1.0 GHz
+``core_rst_n``      1     in        core reset, active low, asynchronous
+``feed_clk``        1     in        feed clock, 390.625 MHz, asynchronous to the core
+``feed_rst_n``      1     in        feed reset, active low, asynchronous
+``ord_tdata``       256   in        order or configuration beat
+``ord_tvalid``      1     in        beat valid
+``ord_tready``      1     out       beat taken when high with ``ord_tvalid``
+``ack_data``        64    out       accept/reject record
+``ack_valid``       1     out       record valid
+``ack_ready``       1     in        record taken when high with ``ack_valid``
+``md_tdata``        64    in        market-data word (feed clock)
+``md_tkeep``        8     in        byte enables, one a byte of ``md_tdata`` (feed clock)
+``md_tlast``        1     in        last word of a message (feed clock)
+``md_tvalid``       1     in        word valid (feed clock)
+``md_tready``       1     out       word taken when high with ``md_tvalid`` (feed clock)
+``tx_tdata``        256   out       egress text beat, byte 0 first
+``tx_tkeep``        32    out       byte enables of ``tx_tdata``
+``tx_tlast``        1     out       last beat of an order's text
+``tx_tvalid``       1     out       beat valid
+``tx_tready``       1     in        beat taken when high with ``tx_tvalid``
+``test_mode``       1     in        scan test; held low in functional mode
+``scan_en``         1     in        scan shift enable; held low in functional mode
+``scan_in``         K     in        scan chain inputs
+``scan_out``        K     out       scan chain outputs
+=================== ===== ========= ============================================
+
+K is the number of scan chains, given in the specification. Every stream
+follows AXI4-Stream rules. A source never withdraws ``tvalid`` or changes the
+data of an offered beat before it is taken, and this block keeps the same rule
+on ``ack_*`` and ``tx_*``. The order stream carries one beat a message and has
+no ``tlast``.
+
+Messages on the order stream
+----------------------------
+
+``ord_tdata[7:0]`` is the message type. Every field not listed for a type is
+reserved and must be zero.
+
+==== ===================== =========================================================
+type message               fields
+==== ===================== =========================================================
+0x01 new order             see the order layout below
+0x11 symbol halt           ``[31:16]`` symbol, ``[64]`` halt (1 halts, 0 releases), ``[191:160]`` tag
+0x12 position headroom     ``[31:16]`` slot, ``[95:64]`` long headroom, ``[127:96]`` short headroom, ``[191:160]`` tag
+0x13 account credit        ``[31:16]`` account, ``[127:64]`` credit, ``[191:160]`` tag
+0x14 session tokens        ``[31:16]`` session, ``[79:64]`` tokens, ``[95:80]`` burst, ``[99:96]`` rate shift, ``[191:160]`` tag
+0x1F feed statistics       no fields
+==== ===================== =========================================================
+
+A new order has this layout.
+
+=========== ======================================================
+bits        field
+=========== ======================================================
+``[7:0]``   type, 0x01
+``[8]``     side, 0 for buy and 1 for sell
+``[31:16]`` session, 0 to 255
+``[47:32]`` account, 0 to 255
+``[63:48]`` symbol, 0 to 1023
+``[79:64]`` position slot, 0 to 1023
+``[127:96]`` limit price in ticks, unsigned
+``[159:128]`` quantity, unsigned, never zero
+``[191:160]`` client order ID, unsigned
+=========== ======================================================
+
+The host assigns each account and symbol pair a position slot, and the block
+takes the slot as given.
+
+Accept/reject record
+--------------------
+
+Every message taken on the order stream returns exactly one record on
+``ack_data``, in the order in which the messages were taken.
+
+=========== ===============================================================
+bits        field
+=========== ===============================================================
+``[7:0]``   message type, copied from ``ord_tdata[7:0]``
+``[15:8]``  reject reasons, zero when the order is accepted or the configuration applied
+``[31:16]`` sequence number, counting messages from 0 after each core reset, modulo 65,536
+``[63:32]`` client order ID or tag (``ord_tdata[191:160]``); for feed statistics, see below
+=========== ===============================================================
+
+The reasons are bits, and a record sets every bit whose check fails.
+
+=== ================ ===========================================================
+bit reason           set when
+=== ================ ===========================================================
+8   malformed        the type is unknown, a reserved bit is set, or an order has zero quantity
+9   out of range     a session, account, symbol or slot index is out of range, or a token configuration has tokens above burst
+10  halted           the symbol is halted by configuration or by the feed
+11  collar           the limit price lies outside the symbol's collar
+12  headroom         the quantity exceeds the long headroom (buy) or short headroom (sell) of the slot
+13  credit           the notional exceeds the account's credit
+14  tokens           the session's bucket holds no token
+15  (none)           always zero
+=== ================ ===========================================================
+
+When bit 8 or bit 9 is set, bits 10 to 14 are zero and no table is read or
+written. For a feed statistics message, ``[47:32]`` counts the feed messages
+dropped and ``[63:48]`` the feed messages applied, each modulo 65,536 since the
+later of the two resets. The counts include every message whose last word was
+taken on ``md_*`` at least 64 core cycles before the statistics message was
+taken.
+
+Tables
+------
+
+Every table entry is one 64-bit word.
+
+============== ======= ======================================================================
+table          entries entry
+============== ======= ======================================================================
+symbol state   1,024   ``[31:0]`` reference price, ``[55:32]`` collar band, ``[56]`` configuration halt, ``[57]`` feed halt
+position       1,024   ``[31:0]`` long headroom, ``[63:32]`` short headroom
+credit         256     ``[63:0]`` credit
+token bucket   256     ``[15:0]`` tokens, ``[31:16]`` burst, ``[35:32]`` rate shift, ``[63:40]`` last epoch
+============== ======= ======================================================================
+
+The parser writes the reference price, the band and the feed halt of a symbol.
+Configuration writes only the configuration halt. Orders never write the
+symbol table.
+
+Order checks
+------------
+
+An order with price p and quantity q on symbol s, slot k, account a and
+session t is accepted when every check passes. Each check reads the table
+entry as left by every message taken before the order, and by the parser as
+stated under Feed updates against orders.
+
+- Halt: neither halt bit of s is set.
+- Collar: with reference price r and band b, r - b <= p <= r + b in exact
+  integers.
+- Headroom: q is at most the long headroom of k for a buy, or the short
+  headroom for a sell.
+- Credit: the notional p x q, a 64-bit product, is at most the credit of a.
+- Tokens: the refilled token count of t is at least 1.
+
+An accepted order subtracts q from the headroom that it used, the notional
+from the credit, and one token from the refilled count. A rejected order
+writes no table.
+
+The block keeps an epoch counter that advances every 256 core cycles. An
+order or token configuration taken at edge n carries the epoch
+E(n) = floor((n - n0) / 256) modulo 2^24, where n0 is the first edge after
+the core reset at which ``ord_tready`` is high. With stored tokens T, burst B,
+rate shift R and last epoch L, the refilled count is
+min(B, T + ((E(n) - L) mod 2^24) x 2^R). An accepted order stores that count
+less one and sets the last epoch to E(n).
+
+Configuration
+-------------
+
+A configuration message that passes its checks replaces the fields that it
+names, and the order after it sees the new value. Position and credit
+messages replace the whole entry. A token message sets tokens, burst and rate
+shift, and the block sets the last epoch to the message's own E(n), so that no
+refill is owed for the time before it. A symbol halt message changes only the
+configuration halt. A configuration message that fails a check writes
+nothing.
+
+After each symbol halt message taken at edge n, ``ord_tready`` is low at edge
+n + 2, which leaves the symbol write port to the parser for one cycle.
+
+Market data
+-----------
+
+Each market-data message is one packet on ``md_*``, ended by ``md_tlast``, in
+64-bit words with every byte enabled.
+
+==== ============== ===== ======================================================================
+type message        words fields
+==== ============== ===== ======================================================================
+0x01 symbol update  2     word 0: ``[7:0]`` type, ``[8]`` feed halt, ``[31:16]`` symbol, ``[63:32]`` reference price; word 1: ``[23:0]`` collar band
+0x02 heartbeat      1     word 0: ``[7:0]`` type
+==== ============== ===== ======================================================================
+
+A symbol update writes the reference price, band and feed halt of its symbol.
+A heartbeat writes nothing. Both count as applied. A message is dropped,
+counted once and writes nothing when its type is unknown, its symbol is 1,024
+or above, a word has ``md_tkeep`` other than 0xFF, or ``md_tlast`` falls on
+another word than its type gives. When ``md_tlast`` comes early the next word
+starts a new message. When it comes late the words up to and including
+``md_tlast`` are discarded.
+
+``md_tready`` is low only while a reset acts on the feed path and when the
+16-word crossing FIFO is full, which does not happen with any traffic on the
+order stream.
+
+Feed updates against orders
+---------------------------
+
+An order reads its symbol entry at edge n + 1, where n is the edge at which it
+was taken. A parser write at edge w is seen by the order if w <= n + 1. The
+write at the same edge as the read is seen too, since the block passes the
+parser's fields around the memory. An update is seen by every order taken 24
+or more core cycles after the ``md_tready`` handshake of the update's last
+word, and by no order taken before the handshake of its first word. Between
+those two points the order sees either the old or the new entry, as one
+whole entry.
+
+Requests that meet on one entry
+-------------------------------
+
+Orders and configuration messages are applied in the order in which they are
+taken, at one a cycle, with no gap needed between messages on the same entry.
+A message taken one, two, three or four cycles after another on the same
+position slot, account, session or symbol sees every write of the earlier
+message. The orders are not free to be reordered, and a testbench can predict
+each record from the model alone.
+
+Configuration and the parser share the symbol write port. Configuration takes
+it first, and the parser writes in the next free cycle. The two write
+different fields of the entry, so neither overwrites the other.
+
+The memory model returns the old word when a read and a write meet on one
+address at one edge. The design never uses that word: the pipeline replaces it
+with the newer result, and the parser's write is passed around the memory.
+
+Egress text
+-----------
+
+Every accepted order is sent as one packet of text on ``tx_*``, in the order of
+acceptance. The text is
+
+``35=D|11=<order ID>|55=<symbol>|54=<side>|38=<quantity>|44=<price>|``
+
+where ``|`` stands for the byte 0x01, side is 1 for a buy and 2 for a sell,
+and the numbers are unsigned decimal in ASCII with no leading zeros (0 is
+sent as ``0``). The text is 26 to 60 bytes long. Beats carry 32 bytes, with
+the first byte in ``tx_tdata[7:0]``. Only the last beat of a packet may be
+partial, its ``tx_tkeep`` bits set from bit 0 up, and it carries ``tx_tlast``.
+Rejected orders and configuration messages send no text.
+
+Rates and latency
+-----------------
+
+When ``ack_ready`` is high and the egress buffer has room, ``ord_tready`` is
+high at every edge, apart from the gap after a symbol halt message and while
+accepted orders wait for the renderer. The record of a message taken at edge
+n is on ``ack_data`` with ``ack_valid`` high by edge n + 7 when ``ack_ready``
+has been high since edge n. With four converters and ``tx_tready`` high, the
+renderer sends one order of 33 to 60 bytes every two cycles. With two
+converters it sends one every four cycles.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low. Each must stay low for at
+least 64 ns with both clocks running. The block samples each pin with
+synchronizers in every clock domain that the reset clears, so that the pins'
+edges reach every flop on a clock edge.
+
+================ ===================================================================================
+reset            clears
+================ ===================================================================================
+``core_rst_n``   all core logic, the records and text in flight, the crossing FIFO on both sides and the parser
+``feed_rst_n``   the feed input register, the crossing FIFO on both sides and the parser
+================ ===================================================================================
+
+``ord_tready``, ``ack_valid`` and ``tx_tvalid`` are low from the fourth core
+edge after ``core_rst_n`` falls. ``md_tready`` is low from the fourth feed
+edge after either pin falls. Each handshake output falls on its own
+clock, and the logic behind it is cleared only after it has fallen, so no port
+takes or offers a transfer while that logic is in reset. Messages, records,
+words and text taken before that point and not yet passed on are abandoned
+without a record.
+
+A core reset abandons an open egress packet, so the TCP engine's receive side
+must be reset with ``core_rst_n``. A core reset also writes every symbol,
+position, credit and token entry to a closed state: configuration halt set,
+price, band, headroom, credit and tokens zero. Every order is rejected until
+the host configures its entries and the feed sends its symbol.
+
+After any reset that clears the crossing FIFO, the feed path discards words up
+to and including the next ``md_tlast``, and the parser starts at the next
+message. ``md_tready`` rises within 16 feed cycles after both pins are high.
+``ord_tready`` rises within 160 core cycles after ``core_rst_n`` rises, once
+the tables are initialized, and a beat can be taken at the first edge at which
+it is high. A feed reset alone does not stop the order stream.
+
+Test mode
+---------
+
+``test_mode`` high takes the reset pins past their synchronizers and holds
+every clock gate open. ``scan_en`` high shifts every chain by one bit a clock
+edge, from ``scan_in[i]`` to ``scan_out[i]``. Each chain is on one clock only.
+Both inputs are held low in functional mode.

@@ -1,0 +1,220 @@
+Beaune-PTR specification
+========================
+
+Beaune-PTR sits between the host order queue and the TCP offload engine of the
+trading gateway chip. It takes binary orders and in-band configuration at one
+message a core cycle, checks every order against the symbol's price collar,
+the position headroom of its slot, the account's credit and the session's
+token bucket, and answers every message with a 64-bit record. Accepted orders
+leave as tag=value text. A market-data parser on its own clock keeps each
+symbol's reference price, collar band and feed halt current.
+
+The block is one flat level, ``beaune_ptr``, on ASAP7 with the metal stack cut
+at M7. What is seen at the ports is in the Beaune-PTR interface document, which
+this specification does not repeat.
+
+Clocks and modes
+----------------
+
+=========== ============ ============== =============== ========================
+clock       port         period (func)  period (shift)  uncertainty setup / hold
+=========== ============ ============== =============== ========================
+core        ``core_clk`` 1.000 ns       10 ns           30 ps / 8 ps
+feed        ``feed_clk`` 2.560 ns       10 ns           80 ps / 8 ps
+=========== ============ ============== =============== ========================
+
+The two clocks are asynchronous. The feed clock runs only the market-data pin
+register and the write side of the crossing FIFO. The parser and everything
+after it run on the core clock.
+
+The constraints have two modes. In ``func``, ``test_mode`` and ``scan_en`` are
+held at 0. In ``shift`` both are 1 and both clocks run at 10 ns. Scan is full
+scan with clock gating: ``test_mode`` takes the reset pins past their
+synchronizers and holds every clock gate open through its test pin, and
+``scan_en`` selects the scan path of every flop. A chain holds at most 500
+flops and never mixes clocks, so no lockup latches are needed. Feed chains run
+on ``feed_clk`` and have their ports on the west edge. Core chains run on
+``core_clk`` with their ports on the south edge.
+
+Resets
+------
+
+Each reset pin is sampled by a two-flop synchronizer in every domain that it
+clears, on both edges of the reset, and a third flop follows the
+synchronizer. The second stage clears the handshake output flops of the ports
+behind it, and the third stage resets the logic one edge later. A handshake
+output therefore falls on its own clock, and the logic behind it is never in
+reset while the output is still high. The design has no asynchronous clear,
+so every functional flop is a scan flop.
+
+============== ================================================ =====================================
+reset          domains and logic cleared                        handshake outputs
+============== ================================================ =====================================
+``core_rst_n`` core logic, both sides of the FIFO, the parser   ``ord_tready``, ``ack_valid``, ``tx_tvalid``, ``md_tready``
+``feed_rst_n`` feed pin register, both sides of the FIFO, parser ``md_tready``
+============== ================================================ =====================================
+
+The minimum low time of either pin is 64 ns. It covers four edges of the
+slower feed clock (10.2 ns) for the synchronizer and the port clear, the
+overlap in which both sides of the FIFO are in reset with their synchronized
+pointer copies at zero (three edges of each clock, 7.7 ns on the feed side),
+and a margin of more than four times for clocks started late by the chip's
+reset sequencer. After a core reset the tables are initialized in 128 cycles,
+and ``ord_tready`` rises within 160 core cycles of the pin's release.
+
+Units
+-----
+
+=================== ============================================================================
+module              function
+=================== ============================================================================
+``feed_fifo``       feed pin register, 16 x 73-bit crossing FIFO with Gray pointers, drop to the next ``md_tlast`` after a reset
+``md_parser``       message framing and checks, symbol-state write requests, dropped and applied counts
+``ord_decoder``     order pin register, message decode, range checks, 32 x 32 notional in two stages
+``risk_check``      table reads, the one-cycle update loop with forwarding, decision, initialization, symbol write port
+``cfg_unit``        configuration messages into table writes on the risk pipeline, and their records
+``renderer``        render queue, CONVERTERS decimal converters, byte compaction, egress buffer and stream
+``sram_1r1w_128x64`` wrapper of the kit macro ``fakeregfile_128x64``
+``clock_gate``      wrapper of the kit's integrated clock gate
+``sync_2ff``        two-flop synchronizer, used for every crossing
+=================== ============================================================================
+
+The kit ships no usable model of the macro, so the project has its own,
+written from the macro's Liberty and LEF pins. A read of an address written at
+the same edge returns the old word in that model. The design never uses that
+word.
+
+Risk pipeline
+-------------
+
+The pipeline takes one message a core cycle and never stalls. Edge 0 is the
+edge at which ``ord_tvalid`` and ``ord_tready`` are both high.
+
+===== ===== ==========================================================================================
+edge  stage work
+===== ===== ==========================================================================================
+0     I     beat registered at the south pins
+1     A     fields decoded and range-checked, bank selects and read addresses sampled by the macros, first multiplier stage
+2     D     read data registered behind the bank mux, token refill ahead of that register, notional registered, forwarding selects registered one-hot
+3     U     compare, subtract, select and forward on 64 bits, decision registered
+4     W     the macros sample the write from the U register, the record enters the ack queue
+===== ===== ==========================================================================================
+
+U is a one-cycle loop by design. A message reads at edge n + 1 and writes at
+n + 4, so the three messages after it read before its write lands, the third
+on the write edge itself. U therefore chooses among the registered read data
+and three result registers (the U register and two history registers), taking
+the youngest match. The slot compares are made in D, so U sees a one-hot
+select. An order is accepted only if every check passes, and a rejected order
+writes nothing. A buy uses long headroom and a sell short headroom. An
+accepted order also takes its notional from the account's credit and one token
+from its session's bucket.
+
+The token refill is a shift and an add on the raw read data ahead of the D
+register, so U sees a refilled bucket. A bucket forwarded from an older
+message is at most one epoch behind, because the epoch advances every 256
+cycles and forwarding spans three, and U adds one refill step in that case.
+Configuration writes go down the same pipeline and replace the value in U, so
+they are ordered with the orders around them.
+
+The symbol entry is the exception to whole-word forwarding, because two
+sources write it. The parser writes the price, band and feed halt, and
+configuration writes only the configuration halt, each through the macro's
+write mask. The result registers carry only the configuration halt. A parser
+write at the edge at which an order reads the same symbol is registered beside
+the read and replaces the parser's fields of the read data in D.
+
+The record of a message leaves on ``ack_data`` by edge 7, which leaves three
+edges after W for the ack queue and the output stage. ``ord_tready`` is a
+register. It is high only while the ack queue and the render queue have room
+for every message that could be in flight, so neither queue can overflow and
+the pipeline needs no stall.
+
+Renderer
+--------
+
+Accepted orders enter an eight-entry render queue. Each of the CONVERTERS
+converters takes one 32-bit field every two cycles and returns its decimal
+digits with leading zeros dropped. An order has four converted fields (order
+ID, symbol, quantity and price), so four converters give one order every two
+cycles and two give one every four. Three would still need two rounds an
+order, so only 2 and 4 are built. Fixed tags, separators and the one-character
+side go around the digits. A byte compaction network packs the fields into
+contiguous text of at most 60 bytes, cut into 32-byte beats and written into
+the egress buffer. The egress buffer is the four text macros read as one 128 x
+256 FIFO, with the beat's byte count and last flag in a flop side array. When
+``tx_tready`` holds the buffer full, rendering stops, the render queue fills
+and ``ord_tready`` falls.
+
+Feed path
+---------
+
+``md_*`` is registered at the west pins on ``feed_clk`` and written into the
+FIFO. The core side drains a word every cycle that the parser is free, 2.56
+times the fill rate, so the FIFO fills only while the parser waits for the
+symbol write port. Configuration takes that port first, and after every
+symbol halt message ``ord_tready`` is low for one edge, so the parser gets the
+port at least every other cycle against at most one write a two-word message.
+
+Memories
+--------
+
+All 24 macros are ``fakeregfile_128x64``: 1R1W, 128 x 64, 8.36 x 33.6 um, every
+signal pin on the west edge on M4, and separate read and write clocks, which
+the macro gates with its read and write enables. Both clocks come from
+``core_clk``.
+
+============== ============== =============== ======================== ======================
+table          instances      entries         read by                  written by
+============== ============== =============== ======================== ======================
+symbol state   ``u_sym[0..7]``  1,024 symbols   risk check               parser, configuration
+position       ``u_pos[0..7]``  1,024 slots     risk check               risk check, configuration
+credit         ``u_cred[0..1]`` 256 accounts    risk check               risk check, configuration
+token bucket   ``u_tok[0..1]``  256 sessions    risk check               risk check, configuration
+egress text    ``u_txbuf[0..3]`` 128 beats      egress stream            renderer
+============== ============== =============== ======================== ======================
+
+An index selects its macro with its top bits and the address with its low
+seven bits (symbol 700 is ``u_sym[5]``, address 60). The Liberty is a typical
+view only, with 218 ps from clock to output and 50 ps setup and hold on every
+input at every corner, so timing takes 10% of derate on the macros.
+
+Interfaces and budgets
+----------------------
+
+Port budgets count from the mean clock arrival at the registers. Every data
+and valid input is registered next to its pin, and every output comes from a
+flop next to its pin. The two ready inputs are the exception: a registered
+ready would tell the source one edge late whether a beat left, so it could
+send only every other cycle. ``ack_ready`` and ``tx_tready`` drive the load
+enables of their two-entry output stages directly.
+
+============================ ======= ======= ========== =========== ==================
+ports                        clock   edge    outside    inside      notes
+============================ ======= ======= ========== =========== ==================
+``ord_tdata``, ``ord_tvalid`` core    south   400 ps in  600 ps      pin register
+``ord_tready``               core    south   450 ps out 550 ps      flop
+``ack_ready``                core    south   400 ps in  600 ps      output stage load enable
+``ack_data``, ``ack_valid``  core    south   450 ps out 550 ps      flop
+``md_*`` inputs              feed    west    1,100 ps   1,460 ps    pin register
+``md_tready``                feed    west    1,100 ps   1,460 ps    flop
+``tx_tready``                core    north   550 ps in  450 ps      output stage load enable
+``tx_*`` outputs             core    north   550 ps out 450 ps      flop
+test ports (shift)           both    south   2 ns       8 ns        feed chains on the west edge
+============================ ======= ======= ========== =========== ==================
+
+Crossings between the clocks and from the reset pins are bounded at 1.0 ns by
+``set_max_delay`` from the launching register or pin, without clock latency,
+and have no hold check.
+
+Timing budget of the loop
+-------------------------
+
+At the slow corner one cycle leaves 1,000 ps less 30 ps of uncertainty and the
+5% derate on the path, about 925 ps. The U loop (a 64-bit compare and
+subtract, the four-way accept and its fan-out to every select and write
+enable, the forward mux) is estimated at 500 to 600 ps in LVT cells. The read
+path into D is the macro's 218 ps with the 10% derate, the 8:1 bank mux, the
+token refill and the wire, and the macro's clock joins the tree early to help
+it. Cells are mostly LVT, with SLVT only where a path needs it, at most 35% of
+the cells.
