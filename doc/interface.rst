@@ -96,7 +96,7 @@ bits        field
 ``[7:0]``   message type, copied from ``ord_tdata[7:0]``
 ``[15:8]``  reject reasons, zero when the order is accepted or the configuration applied
 ``[31:16]`` sequence number, counting messages from 0 after each core reset, modulo 65,536
-``[63:32]`` client order ID or tag (``ord_tdata[191:160]``); for feed statistics, see below
+``[63:32]`` ``ord_tdata[191:160]`` (client order ID or tag) for every type but feed statistics
 =========== ===============================================================
 
 The reasons are bits, and a record sets every bit whose check fails.
@@ -115,11 +115,13 @@ bit reason           set when
 === ================ ===========================================================
 
 When bit 8 or bit 9 is set, bits 10 to 14 are zero and no table is read or
-written. For a feed statistics message, ``[47:32]`` counts the feed messages
+written. For a feed statistics message, with or without reject reasons,
+``[47:32]`` counts the feed messages
 dropped and ``[63:48]`` the feed messages applied, each modulo 65,536 since the
 later of the two resets. The counts include every message whose last word was
 taken on ``md_*`` at least 64 core cycles before the statistics message was
-taken.
+taken, and at least 64 core cycles before the first rise of ``ord_tready``
+after a core reset.
 
 Tables
 ------
@@ -178,8 +180,9 @@ refill is owed for the time before it. A symbol halt message changes only the
 configuration halt. A configuration message that fails a check writes
 nothing.
 
-After each symbol halt message taken at edge n, ``ord_tready`` is low at edge
-n + 2, which leaves the symbol write port to the parser for one cycle.
+After every message of type 0x11 taken at edge n, whether or not it passes
+its checks, ``ord_tready`` is low at edge n + 2, which leaves the symbol
+write port to the parser for one cycle.
 
 Market data
 -----------
@@ -198,13 +201,16 @@ A symbol update writes the reference price, band and feed halt of its symbol.
 A heartbeat writes nothing. Both count as applied. A message is dropped,
 counted once and writes nothing when its type is unknown, its symbol is 1,024
 or above, a word has ``md_tkeep`` other than 0xFF, or ``md_tlast`` falls on
-another word than its type gives. When ``md_tlast`` comes early the next word
+another word than its type gives. A message of unknown type is discarded up
+to and including its ``md_tlast``. When ``md_tlast`` comes early the next word
 starts a new message. When it comes late the words up to and including
-``md_tlast`` are discarded.
+``md_tlast`` are discarded. Reserved bits of feed words are ignored.
 
-``md_tready`` is low only while a reset acts on the feed path and when the
-16-word crossing FIFO is full, which does not happen with any traffic on the
-order stream.
+``md_tready`` is low while a reset acts on the feed path and while the
+16-word crossing FIFO holds 14 words or more, which leaves room for the words
+already on their way. The FIFO fills only during the table initialization
+after a core reset, when the parser cannot write. Traffic on the order stream
+never fills it.
 
 Feed updates against orders
 ---------------------------
@@ -214,7 +220,9 @@ was taken. A parser write at edge w is seen by the order if w <= n + 1. The
 write at the same edge as the read is seen too, since the block passes the
 parser's fields around the memory. An update is seen by every order taken 24
 or more core cycles after the ``md_tready`` handshake of the update's last
-word, and by no order taken before the handshake of its first word. Between
+word and 24 or more core cycles after the first rise of ``ord_tready`` after
+a core reset. It is seen by no order taken before the handshake of its first
+word. Between
 those two points the order sees either the old or the new entry, as one
 whole entry.
 
@@ -246,7 +254,7 @@ acceptance. The text is
 
 where ``|`` stands for the byte 0x01, side is 1 for a buy and 2 for a sell,
 and the numbers are unsigned decimal in ASCII with no leading zeros (0 is
-sent as ``0``). The text is 26 to 60 bytes long. Beats carry 32 bytes, with
+sent as ``0``). The text is 30 to 60 bytes long. Beats carry 32 bytes, with
 the first byte in ``tx_tdata[7:0]``. Only the last beat of a packet may be
 partial, its ``tx_tkeep`` bits set from bit 0 up, and it carries ``tx_tlast``.
 Rejected orders and configuration messages send no text.
@@ -254,12 +262,12 @@ Rejected orders and configuration messages send no text.
 Rates and latency
 -----------------
 
-When ``ack_ready`` is high and the egress buffer has room, ``ord_tready`` is
-high at every edge, apart from the gap after a symbol halt message and while
+When ``ack_ready`` has been high since the previous edge and the egress
+buffer has room, ``ord_tready`` is high at every edge, apart from the gap after a symbol halt message and while
 accepted orders wait for the renderer. The record of a message taken at edge
 n is on ``ack_data`` with ``ack_valid`` high by edge n + 7 when ``ack_ready``
 has been high since edge n. With four converters and ``tx_tready`` high, the
-renderer sends one order of 33 to 60 bytes every two cycles. With two
+renderer sends one order every two cycles, of one beat or two. With two
 converters it sends one every four cycles.
 
 Resets

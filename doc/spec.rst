@@ -160,9 +160,10 @@ Memories
 --------
 
 All 24 macros are ``fakeregfile_128x64``: 1R1W, 128 x 64, 8.36 x 33.6 um, every
-signal pin on the west edge on M4, and separate read and write clocks, which
-the macro gates with its read and write enables. Both clocks come from
-``core_clk``.
+signal pin on the west edge on M4, and separate read and write clocks. The macro's Liberty charges 1.345 pJ at
+every clock edge whatever its enables say, so the wrapper puts a clock gate in
+front of each macro clock, opened by the read or write enable, and an idle
+macro draws no clock power. Both clocks come from ``core_clk``.
 
 ============== ============== =============== ======================== ======================
 table          instances      entries         read by                  written by
