@@ -263,10 +263,11 @@ Rates and latency
 -----------------
 
 When ``ack_ready`` has been high since the previous edge and the egress
-buffer has room, ``ord_tready`` is high at every edge, apart from the gap after a symbol halt message and while
-accepted orders wait for the renderer. The record of a message taken at edge
-n is on ``ack_data`` with ``ack_valid`` high by edge n + 7 when ``ack_ready``
-has been high since edge n. With four converters and ``tx_tready`` high, the
+buffer has room, ``ord_tready`` is high at every edge, apart from the gap
+after a symbol halt message and while accepted orders wait for the renderer.
+The record of a message taken at edge n is on ``ack_data`` with ``ack_valid``
+high by edge n + 7 when ``ack_ready`` has been high since edge n and since the
+oldest record still waiting at edge n was taken. With four converters and ``tx_tready`` high, the
 renderer sends one order every two cycles, of one beat or two. With two
 converters it sends one every four cycles.
 
@@ -296,12 +297,16 @@ without a record.
 A core reset abandons an open egress packet, so the TCP engine's receive side
 must be reset with ``core_rst_n``. A core reset also writes every symbol,
 position, credit and token entry to a closed state: configuration halt set,
-price, band, headroom, credit and tokens zero. Every order is rejected until
-the host configures its entries and the feed sends its symbol.
+feed halt clear, price, band, headroom, credit and tokens zero. Every order is
+rejected until the host configures its entries and releases its symbol. The
+host should release a symbol only after the feed has sent it, since a price
+of zero passes the collar of an entry that the feed has not written.
 
 After any reset that clears the crossing FIFO, the feed path discards words up
 to and including the next ``md_tlast``, and the parser starts at the next
-message. ``md_tready`` rises within 16 feed cycles after both pins are high.
+message. The block cannot tell whether the reset ended at a message boundary,
+so the first message that starts after the reset is discarded too. A message
+cut by a reset counts as neither dropped nor applied. ``md_tready`` rises within 16 feed cycles after both pins are high.
 ``ord_tready`` rises within 160 core cycles after ``core_rst_n`` rises, once
 the tables are initialized, and a beat can be taken at the first edge at which
 it is high. A feed reset alone does not stop the order stream.

@@ -68,8 +68,16 @@ module egress_output (
         if (head_load) begin
             tx_tdata <= hold_valid ? hold_data : landing_data;
             tx_tkeep <= next_keep;
-            tx_tlast <= hold_valid ? hold_last : landing_last;
         end
+    end
+
+    // The last flag is reset and loads only with a beat, so that it is
+    // never unknown after reset, even while tx_tvalid is low.
+    always @(posedge clk) begin
+        if (core_reset)
+            tx_tlast <= 1'b0;
+        else if (head_load && (hold_valid || landing_valid))
+            tx_tlast <= hold_valid ? hold_last : landing_last;
     end
 
     always @(posedge clk) begin
