@@ -1,0 +1,132 @@
+# Beaune-PTR build: technology, synthesis, layout through global route, checks
+
+include flow/beaune_ptr/config.mk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+TECH_DIR := build/tech
+RESULTS := build/$(DESIGN)
+SYNTH_DIR := $(RESULTS)/synth
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_DEPS := $(RTL_FILES) rtl/beaune_ptr_config.vh
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS)
+FLOW_DEPS := flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
+OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: all tech synth size floorplan grid scan place stitch ci-flow equivalence early \
+	check-floorplan repair route images power-sources clean
+.DELETE_ON_ERROR:
+
+all: ci-flow
+
+# Seven-layer technology
+tech: $(TECH_DIR)/asap7_tech_7m.lef
+$(TECH_DIR)/asap7_tech_7m.lef: flow/tech/make_tech.tcl
+	tclsh flow/tech/make_tech.tcl $(PLATFORM_DIR) $(TECH_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/synth.v
+$(SYNTH_DIR)/synth.v: tools/synth.tcl $(SDC) $(RTL_DEPS)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC) rtl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Size projection for both converter counts, from a copy of the RTL
+size: $(SYNTH_DIR)/synth.v
+	rm -rf $(RESULTS)/size && mkdir -p $(RESULTS)/size/rtl
+	cp rtl/* $(RESULTS)/size/rtl/
+	sed -i 's/`define BEAUNE_CONVERTERS .*/`define BEAUNE_CONVERTERS 2/' $(RESULTS)/size/rtl/beaune_ptr_config.vh
+	$(SYNTHESIZE) $(RESULTS)/size $(PLATFORM_DIR) $(SDC) $(RESULTS)/size/rtl \
+		$(addprefix $(RESULTS)/size/rtl/,$(notdir $(RTL_FILES))) > $(RESULTS)/size/synth.log 2>&1
+	tclsh scripts/project_size.tcl $(SYNTH_DIR)/cells.rpt $(RESULTS)/size/cells.rpt
+
+# Floorplan, grid and scan flops
+floorplan: $(RESULTS)/2_1_floorplan.odb
+$(RESULTS)/2_1_floorplan.odb: flow/$(DESIGN)/floorplan.tcl $(SYNTH_DIR)/synth.v $(FLOW_DEPS)
+	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(RESULTS)/2_1_floorplan.log 2>&1 \
+		|| (tail -30 $(RESULTS)/2_1_floorplan.log; exit 1)
+
+grid: $(RESULTS)/2_2_grid.odb
+$(RESULTS)/2_2_grid.odb: flow/$(DESIGN)/grid.tcl flow/$(DESIGN)/bumps.tcl $(RESULTS)/2_1_floorplan.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/$(DESIGN)/grid.tcl > $(RESULTS)/2_2_grid.log 2>&1 \
+		|| (tail -30 $(RESULTS)/2_2_grid.log; exit 1)
+
+scan: $(RESULTS)/2_3_scan.odb
+$(RESULTS)/2_3_scan.odb: flow/scan_swap.tcl $(RESULTS)/2_2_grid.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_swap.tcl > $(RESULTS)/2_3_scan.log 2>&1 \
+		|| (tail -30 $(RESULTS)/2_3_scan.log; exit 1)
+
+# Global placement and scan stitching
+place: $(RESULTS)/3_1_place.odb
+$(RESULTS)/3_1_place.odb: flow/place.tcl $(RESULTS)/2_3_scan.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(RESULTS)/3_1_place.log 2>&1 \
+		|| (tail -30 $(RESULTS)/3_1_place.log; exit 1)
+
+stitch: $(RESULTS)/3_2_stitch.odb
+$(RESULTS)/3_2_stitch.odb: flow/scan_stitch.tcl $(RESULTS)/3_1_place.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_stitch.tcl > $(RESULTS)/3_2_stitch.log 2>&1 \
+		|| (tail -30 $(RESULTS)/3_2_stitch.log; exit 1)
+
+# Continuous integration: the flow through placement, then its checks
+ci-flow: stitch equivalence early check-floorplan
+
+# Equivalence of the stitched netlist with the RTL through the synthesized
+# netlist, scan held off
+EQ_DIR := $(realpath build)/$(DESIGN)/equivalence
+REFERENCE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(LIB_DIR)/fakeregfile_128x64.lib
+equivalence: $(RESULTS)/3_2_stitch.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synthesis/inputs $(EQ_DIR)/layout/inputs
+	$(REFERENCE) $(EQ_DIR)/synthesis/inputs/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	cp $(SYNTH_DIR)/synth.v $(EQ_DIR)/synthesis/inputs/synth.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synthesis/inputs/stages
+	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/functional_netlist.tcl > $(EQ_DIR)/functional.log 2>&1
+	cp $(RESULTS)/synth_functional.v $(EQ_DIR)/layout/inputs/synth_functional.v
+	cp $(RESULTS)/3_2_stitch_functional.v $(EQ_DIR)/layout/inputs/netlist.v
+	for step in synthesis layout; do \
+		job=tools/equivalence.yaml; [ $$step = layout ] && job=tools/equivalence_layout.yaml; \
+		sed -e 's|@LIBS@|$(foreach lib,$(REFERENCE_LIBS),"$(lib)",)|; s|,\]|]|' $$job > $(EQ_DIR)/$$step/job.yaml; \
+		(cd $(EQ_DIR)/$$step && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1) || { tail -20 $(EQ_DIR)/$$step/equivalence.log; exit 1; }; \
+		tail -1 $(EQ_DIR)/$$step/equivalence.log; \
+	done
+
+# Sign-off's early checks on the placed and stitched layout
+early: $(RESULTS)/3_2_stitch.odb
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/3_2_stitch.def
+
+# Floorplan and scan targets on the placed layout
+check-floorplan: $(RESULTS)/3_2_stitch.odb
+	$(OPENROAD) scripts/check_floorplan.tcl > $(RESULTS)/check_floorplan.log 2>&1 \
+		|| (tail -30 $(RESULTS)/check_floorplan.log; exit 1)
+	grep -E '^(PASS|FAIL)' $(RESULTS)/check_floorplan.log
+check-floorplan: export DEF = $(RESULTS)/3_2_stitch.def
+check-floorplan: export TECH_DIR := $(TECH_DIR)
+check-floorplan: export PLATFORM_DIR := $(PLATFORM_DIR)
+check-floorplan: export SYNTH_CELLS = $(SYNTH_DIR)/cells.rpt
+
+# After CI: repair after placement, then global route
+repair: $(RESULTS)/3_3_repair.odb
+$(RESULTS)/3_3_repair.odb: flow/repair.tcl $(RESULTS)/3_2_stitch.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/repair.tcl > $(RESULTS)/3_3_repair.log 2>&1 \
+		|| (tail -30 $(RESULTS)/3_3_repair.log; exit 1)
+
+route: $(RESULTS)/5_1_route.odb
+$(RESULTS)/5_1_route.odb: flow/global_route.tcl $(RESULTS)/3_3_repair.odb
+	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_route.log 2>&1 \
+		|| (tail -30 $(RESULTS)/5_1_route.log; exit 1)
+
+# Layout and congestion pictures for runs/
+images: $(RESULTS)/5_1_route.odb
+	DEF=$(RESULTS)/5_1_route.def IMAGE_PREFIX=runs/$(DESIGN)_route TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) scripts/layout_images.tcl > $(RESULTS)/images.log 2>&1 || (tail -20 $(RESULTS)/images.log; exit 1)
+
+# Bump feed points for sign-off, from the outline
+power-sources:
+	tclsh scripts/make_power_sources.tcl > signoff/$(DESIGN).power.toml
+
+clean:
+	rm -rf $(RESULTS) $(TECH_DIR)

@@ -1,0 +1,62 @@
+# beaune_ptr layout settings, by stage
+
+set design beaune_ptr
+set sdc_file constraints/func.sdc
+set site asap7sc7p5t
+set macro_master fakeregfile_128x64
+
+# Cells
+# Only DFFHQN flops, whose SDFH twins the scan swap takes, and no tiny cells.
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* ICG*
+    *_ASAP7_75t_R
+}
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Outline
+# The core is a 1.6:1 rectangle that holds the first synthesis at 48%
+# utilization, cells and macros over the core, on the site and row grid (the
+# floorplan record in runs/ derives it). The die keeps a margin for the pins.
+set utilization 0.48
+set aspect 1.6
+set core_width 196.56
+set core_height 122.85
+set core_margin 1.08
+
+# Macros
+# The check macro rows start above the band of risk logic at the south edge,
+# west of them a strip holds the feed FIFO and parser, and the channel width
+# follows from what is left of the core width.
+set macro_halo 0.54
+set check_row_bottom 18.9
+set feed_strip_width 20.0
+set east_margin 2.0
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.544
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_straps_per_bump 10
+set m7_strap_step 1.44
+set bump_pitch 40.0
+set vdd_bump_offset 10.0
+set vss_bump_offset 30.0
+set bump_pad 16.0
+
+# Scan
+set max_chain_length 500
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set placement_density 0.62
+set routing_adjustment 0.25
+set m6_routing_adjustment 0.1

@@ -1,0 +1,82 @@
+First routed layout and sign-off
+================================
+
+``make -f Makefile -f flow/backend.mk gds views`` took the repaired placement
+(``3_3_repair``) through the tree, repair, global and detailed routing, the
+ECO stage, the final checks, the GDS merge and the hand-off views in about two
+minutes on four threads. The sign-off command then ran every layout and timing
+check, with DRC and LVS, but not the function, logic, power and IR checks
+(``--only``), so this is not a sign-off run.
+
+Results
+-------
+
+=================================== ====================== ============================
+figure                              flow                   sign-off
+=================================== ====================== ============================
+placed cells                        41,034                 41,010
+cell area, utilization                                     6,225 um2, 54.6%
+wire length                                                290,883 um
+core_clk insertion, slow            268.7 ps (latest)      240.9 ps (mean)
+core_clk skew, slow                 38.3 ps                25.7 ps (registers)
+core_clk slew at clock pins                                23.4 ps
+feed_clk insertion and skew, slow   162.3 ps, 10.0 ps      147.0 ps (mean)
+setup WNS func, SS / TT / FF        +119.7 / no / +252.7   +128.3 / +214.5 / +250.4 ps
+hold WNS func, SS / TT / FF         +25.9 / no / +8.5      +23.1 / +12.9 / +8.6 ps
+setup WNS shift, SS                 -1,439 ps              -1,456.9 ps
+hold WNS shift, SS / FF             +25.9 / +8.5           +23.1 / +8.6 ps
+global route overflow               0
+detailed route violations           0                      not judged (error)
+DRC                                                        0 in 52 of 260 windows
+LVS                                                        pass (traced)
+=================================== ====================== ============================
+
+The flow's insertion is the latest late arrival over every register and
+macro clock pin with the 5% derate, where sign-off gives the mean arrival and
+the skew between registers joined by a path. The flow does not time TT
+(``no`` in the table).
+
+What failed
+-----------
+
+``slack`` fails in mode ``shift`` only, on ten setup paths from
+``core_rst_n`` and ``feed_rst_n``:
+
+::
+
+    fail setup/shift/SS: -1.4656 ns (at least 0), core_rst_n to u_feed_fifo.ready_flop$_DFF_P_/D;
+        10 of 18757 endpoints miss, by 14.31 ns in all
+
+     2.0000    2.2596 v input external delay
+     ...
+     1.0000    1.0000   max_delay
+
+The scan shift constraints give the reset ports a 2 ns input delay and keep
+the 1 ns bound between the clocks, so the path starts a nanosecond past its
+own bound. No layout can meet that; the constraints must change. The same
+paths stopped the route stage's gate once, when the shift mode was first
+loaded, before the gate was limited to functional setup.
+
+An earlier run, repaired in mode ``func`` alone, also missed hold in shift by
+27 ps from ``feed_rst_n`` to its synchronizer. Both modes are now loaded for
+repair at both corners, and shift hold is met.
+
+``routing`` stops with an error before it judges anything:
+
+::
+
+    error rules: openroad exited with 1: [ERROR DRT-0233] V9 does not have any vias.
+
+The seven-layer technology LEF keeps V9 and Pad, but without M8 and M9 no via
+is left on V9. The router of the flow does not mind, and its own check on the
+final layout finds no violation, but sign-off's routing check cannot run until
+the technology script also drops V9 or the check is given a LEF without it.
+
+Not run or not judged
+---------------------
+
+Antennas are not applicable (the kit's LEF has no antenna rules). The DRC deck
+ran on 52 windows drawn from 260, and 32,868 markers of 13 rules that stock
+blocks also break were not judged. The macros have no layout in the kit, so
+DRC and LVS take them as their LEF pins. Function, logic, power, IR and the
+project checks did not run in this record.

@@ -1,0 +1,63 @@
+include = ["signoff/beaune_ptr.limits.toml", "signoff/beaune_ptr.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/beaune_ptr/synth/synth.v"
+def = "build/beaune_ptr/6_final.def"
+gds = "build/beaune_ptr/6_final.gds"
+
+# Seven-layer stack, written by flow/tech/make_tech.tcl at build time
+[platform]
+lef = [
+    "build/tech/asap7_tech_7m.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+]
+gds = [
+    "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds",
+    "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds",
+    "$FLOW_HOME/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds",
+]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched after placement on the ports that the RTL ties low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "feed_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "feed_rst_n"]
+modes = ["shift"]
+reason = "test mode takes the reset pins past their synchronizers, and the tester holds them during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_feed_fifo.write_gray", "u_feed_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_feed_fifo.memory*"]
+reason = "FIFO words are read only after the synchronized write pointer shows them written, and are held until read"
