@@ -15,11 +15,17 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULT
 FLOW_DEPS := flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all tech synth size floorplan grid scan place stitch ci-flow equivalence early \
+.PHONY: all ci tech synth size floorplan grid scan place stitch ci-flow equivalence early \
 	check-floorplan repair route images power-sources clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
+
+# Continuous integration: the bench, its coverage and mutants, then the flow
+# through placement with its checks
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) --no-print-directory ci-flow
 
 # Seven-layer technology
 tech: $(TECH_DIR)/asap7_tech_7m.lef
@@ -73,15 +79,19 @@ $(RESULTS)/3_2_stitch.odb: flow/scan_stitch.tcl $(RESULTS)/3_1_place.odb
 ci-flow: stitch equivalence early check-floorplan
 
 # Equivalence of the stitched netlist with the RTL through the synthesized
-# netlist, scan held off
-EQ_DIR := $(realpath build)/$(DESIGN)/equivalence
+# netlist, scan held off. The checker runs in the physical folder (cd -P),
+# because it refuses a path through a symbolic link such as build.
+EQ_DIR = $(abspath $(RESULTS))/equivalence
 REFERENCE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(LIB_DIR)/fakeregfile_128x64.lib
 equivalence: $(RESULTS)/3_2_stitch.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synthesis/inputs $(EQ_DIR)/layout/inputs
-	$(REFERENCE) $(EQ_DIR)/synthesis/inputs/reference.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	$(call REFERENCE,$(EQ_DIR)/synthesis/inputs/reference.v,$(EQ_DIR)/reference.findings) $(RTL_FILES) \
+		> $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; exit 1)
+	open=$$($(REFERENCE_OPEN_VALUES) -c $(EQ_DIR)/reference.findings); test "$$open" = 0 \
+		|| { $(REFERENCE_OPEN_VALUES) $(EQ_DIR)/reference.findings; echo "open values in the reference: $$open"; exit 1; }
 	cp $(SYNTH_DIR)/synth.v $(EQ_DIR)/synthesis/inputs/synth.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synthesis/inputs/stages
 	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/functional_netlist.tcl > $(EQ_DIR)/functional.log 2>&1
@@ -90,7 +100,7 @@ equivalence: $(RESULTS)/3_2_stitch.odb
 	for step in synthesis layout; do \
 		job=tools/equivalence.yaml; [ $$step = layout ] && job=tools/equivalence_layout.yaml; \
 		sed -e 's|@LIBS@|$(foreach lib,$(REFERENCE_LIBS),"$(lib)",)|; s|,\]|]|' $$job > $(EQ_DIR)/$$step/job.yaml; \
-		(cd $(EQ_DIR)/$$step && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1) || { tail -20 $(EQ_DIR)/$$step/equivalence.log; exit 1; }; \
+		(cd -P $(EQ_DIR)/$$step && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1) || { tail -20 $(EQ_DIR)/$$step/equivalence.log; exit 1; }; \
 		tail -1 $(EQ_DIR)/$$step/equivalence.log; \
 	done
 
@@ -130,3 +140,7 @@ power-sources:
 
 clean:
 	rm -rf $(RESULTS) $(TECH_DIR)
+
+# Back end after placement, and the project's own checks
+include flow/backend.mk
+include scripts/checks.mk

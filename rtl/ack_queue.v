@@ -39,7 +39,19 @@ module ack_queue #(
     // Queue
     wire        queue_ready = (queue_count != 3'd0);
     wire        stage_take  = queue_ready & ~second_valid;
-    wire [63:0] queue_head  = entry[read_pointer];
+    reg  [63:0] queue_head;
+    integer     index;
+
+    // Head read
+    // The pointer wraps at DEPTH, but a 3-bit index could name a row past the
+    // end, so the mux lists the rows and the read is defined for every value.
+    always @(*) begin
+        queue_head = entry[0];
+        for (index = 1; index < DEPTH; index = index + 1) begin
+            if ({29'd0, read_pointer} == index)
+                queue_head = entry[index];
+        end
+    end
 
     always @(posedge clk) begin
         if (record_valid) begin

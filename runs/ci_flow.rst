@@ -66,18 +66,16 @@ RTL against the synthesized netlist         14 min    INCONCLUSIVE (exit 2), bud
 
 A fifth run, RTL against a synthesized netlist that was older than a change
 to ``rtl/egress_output.v``, ended NOT-EQUIVALENT on ``tx_tlast`` within two
-minutes, so the job does find real differences. Every inconclusive run names
-the same kind of points: 128 inputs of an unnamed reference register array
-(``_7004_``) and 26 unnamed reference registers (``_7045_[16]`` and on)
-without a partner in the netlist. These are arrays that the reference writes
-without register names, and the check cannot pair them by name.
-
-``make equivalence`` now proves in two steps: the RTL against the synthesized
-netlist (``tools/equivalence.yaml``), then that netlist against the stitched
-one with registers paired by name (``tools/equivalence_layout.yaml``). The
-first step is the one that stays open. Until a run ends with exit 0, the
-check counts as failed and ``make ci-flow`` fails with it. Its run time also
-breaks the 20 minute aim of CI on its own.
+minutes, so the job does find real differences. Every inconclusive run named
+128 undecided points on one reference register (``_7004_``) and 26
+reference registers without a partner (``_7045_[16]`` and on). We first took
+these for arrays without register names. The equivalence record shows the
+real cause: ``_7004_`` is the ack queue's head register, loaded from a read
+that could pass the end of a five-row array and so held an unknown value in
+the reference, and ``_7045_`` holds digits of the symbol converter that
+nothing reads. With the head read made defined, ``make equivalence`` proves
+both steps (RTL to synthesis, then synthesis to the stitched netlist) in
+about 10 s.
 
 Early sign-off
 --------------
