@@ -6,9 +6,15 @@ THREADS ?= 5
 # Synthesis script: OUT_DIR PLATFORM_DIR SDC INCLUDE_DIR RTL_FILES...
 SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Reference for the equivalence check: OUT_FILE RTL_FILES...
+# Reference for the equivalence check: $(call REFERENCE,OUT_FILE,FINDINGS_FILE) RTL_FILES...
+# It also writes OUT_FILE.boxes, which the job reads beside both designs.
 REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS) \
-	$(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) -I rtl -o
+	$(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) -I rtl --findings $(2) -o $(1)
+
+# Findings that leave a reference value open. The job keeps golden_x: free,
+# so the check stops on any of them before the search. Make the RTL defined
+# there, because an open value makes the proof run out of time.
+REFERENCE_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) '
 
 # A layout step: the script runs in a fresh session and exits.
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
