@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk feed_clk}]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets inactive for the whole shift. Test mode takes
+# the pins past their synchronizers, so a toggling reset would reach flops of
+# both clocks in one cycle, which a shift never asks for.
+set_case_analysis 1 [get_ports {core_rst_n feed_rst_n}]
+
 # Loads
 set_load 5 [all_outputs]
 

@@ -219,3 +219,91 @@ path into D is the macro's 218 ps with the 10% derate, the 8:1 bank mux, the
 token refill and the wire, and the macro's clock joins the tree early to help
 it. Cells are mostly LVT, with SLVT only where a path needs it, at most 35% of
 the cells.
+
+Size and converter count
+------------------------
+
+The first synthesis of the full RTL with four converters gave 31,860 cells,
+8,170 of them flops, and two converters about 3,200 fewer. Placement adds
+repair buffers, the clock tree adds its buffers, and hold repair at the
+macro inputs adds up to five buffers an input (the macros need 50 ps of hold
+at every corner). The projection for four converters came to about 44,700
+placed instances and for two to about 40,900, so CONVERTERS is 4. The placed
+count leaves out tap and fill cells. The run records give each routed count.
+
+Floorplan
+---------
+
+The core is a 1.6:1 rectangle sized for 48% utilization from the first
+synthesis: 4,814 um2 of cells and 6,742 um2 of macros need 24,147 um2, which
+gives a core of 196.56 x 122.85 um on the site and row grid, and a die of
+198.72 x 125.01 um with a 1.08 um margin for the pins. The outline is fixed
+at RTL freeze.
+
+Data flows from south to north. The order and record pins take the middle of
+the south edge with the decoder and risk logic in a band above them. Over
+that band the twenty check macros stand as ten face-to-face pairs (MY on the
+west, R0 on the east), so that both pin edges of a pair face its own
+north-south channel. Ten pairs in one row would leave channels of about 3 um,
+too narrow for two macros' pins and their D registers, so the pairs stand in
+two staggered rows. An upper pair sits over the gap between two lower pairs,
+and that gap is as wide as a channel, so every column carries the nets of one
+pair down to the risk logic and no macro's nets cross another macro. Eleven
+macro widths and ten channels fill the core less a 20 um strip at the west
+edge for the feed FIFO and parser, which gives channels of 8.21 um. West to
+east the pairs are the symbol tables, which the parser writes from the west,
+credit and tokens over the middle of the loop, and position headroom.
+
+The renderer fills the band between the macro rows and the north edge. The
+four text macros stand at the north edge beside the egress pins, each facing
+the pins, with a channel twice as wide beside the outer macro of each side.
+The feed pins, the feed clock, the feed reset and the feed scan ports are on
+the west edge, ``core_clk`` at the south-west corner, and the core reset and
+core test ports on the south edge. Over a macro only M6 runs east-west, so
+the global route keeps all of M6 and the detailed route blocks M5 over the
+macros' pin columns, so that each pin is entered on its own M4 track.
+
+Clock tree
+----------
+
+``core_clk`` enters at the south-west corner. A root buffer by the pin drives
+a trunk on M6 and M7 under a double-width, double-spacing rule to a centre
+buffer at the centre of the register mass, and four tap buffers of an H-tree
+level drive the leaf trees. The 56 clock gates (48 in front of the macro
+clocks, 8 in the render queue) are off the clock while the tree is built. They
+then join it through a branch of their own from the centre buffer, sized so
+that the macro clock pins arrive with the registers. This keeps the macros'
+50 ps hold from taking many buffers and keeps the gates' loads off the
+register tree. ``feed_clk`` has its own small tree from the west edge. The
+limits are 350 ps of insertion delay and 80 ps of skew at the slow corner,
+from the pin to every register and macro clock pin.
+
+Power grid
+----------
+
+The M1 and M2 rails follow the rows. M5 straps run north-south (every 5.4 um,
+and every 2.16 um over the macros, down to their M4 supply rails), M6 straps
+east-west every 5.4 um for each net, and M7 straps north-south in groups of
+ten under each bump column of their net. The chip's bumps lie on a 40 um
+pitch for each rail, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i,
+30 + 40j) um from the die's lower-left corner, with 16 um pads. Every M7 strap
+of a net that passes under one of its pads takes a feed point there, also
+under a pad that hangs over the die's edge, so that the north band (VDD bumps
+at y = 90 and 130 um) is fed from both sides.
+
+The grid is sized for a 110 mW budget with the text macros at full rate. At
+the typical corner (0.7 V) each rail may drop 2.5%, or 17.5 mV, and the block
+draws 157 mA over 24,147 um2. The estimate by layer is 3.8 mV along the M7
+columns, 4.9 mV across the M6 straps, 0.5 mV on M5, 0.2 mV on the rails and
+about 0.5 mV in vias, about 10 mV in all. The M6 and M7 straps take at most 35%
+of those layers' tracks. The grid record derives each figure.
+
+Scan
+----
+
+Flops are mapped to the kit's plain flop with a scan twin and swapped after
+the floorplan. Chains are stitched by location after global placement, at
+most 500 flops each, one clock a chain. With 6,905 core and 1,265 feed flops
+there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on the west
+edge, and chains 3 to 19 on ``core_clk`` on the south edge. No chain ends on
+the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.

@@ -60,7 +60,7 @@ tree                                             insertion skew   note
 4 symmetric taps, gates detached, hung nearby    380 ps    182 ps taps loaded by the gates
 gate branch from the trunk, taps sized           326 ps    69 ps  earlier floorplan
 same, current floorplan, after repair            306 ps    41 ps  placement estimate
-same, routed and extracted (``6_final``)         268 ps    39 ps  macro pins 229 to 257 ps
+same, routed and extracted (``6_final``)         269 ps    38 ps  macro pins 230 to 258 ps
 ================================================ ========= ====== ========================
 
 The taps after sizing, from ``4_2_post_cts.log`` of the current floorplan:
@@ -84,8 +84,9 @@ The trunk's rule doubles the spacing, but its width is 160 nm, not double the
 rule of 64 nm was written as a 32 nm taper over 165 um of the trunk. At
 160 nm, 3 um near the pins remain a taper.
 
-The project's clock check (``scripts/check_clock_tree.tcl``, derates taken off
-for skew) read 177 ps of insertion and 33 ps of skew at the slow corner on an
-earlier routed layout of this structure, far less than this flow's own figure
-above. The two were not reconciled. Sign-off's ``clocks`` check passed on
-that layout.
+The project's clock check (``scripts/check_clock_tree.tcl``, derates taken
+off for skew) reads 178.9 ps of insertion and 34.6 ps of skew at the slow
+corner on the final layout. Sign-off's timer puts the mean register arrival
+of the same layout at 240.9 ps, with a skew of 25.7 ps between registers, so
+that check's insertion is below the mean it should bound and cannot be
+right. The cause was not found. Sign-off's ``clocks`` check passed.

@@ -44,8 +44,8 @@ What failed
 
 ::
 
-    fail setup/shift/SS: -1.4656 ns (at least 0), core_rst_n to u_feed_fifo.ready_flop$_DFF_P_/D;
-        10 of 18757 endpoints miss, by 14.31 ns in all
+    fail setup/shift/SS: -1.4569 ns (at least 0), core_rst_n to u_feed_fifo.write_gray[1]$_DFFE_PP_/D;
+        10 of 18757 endpoints miss, by 14.27 ns in all
 
      2.0000    2.2596 v input external delay
      ...
@@ -53,7 +53,7 @@ What failed
 
 The scan shift constraints give the reset ports a 2 ns input delay and keep
 the 1 ns bound between the clocks, so the path starts a nanosecond past its
-own bound. No layout can meet that; the constraints must change. The same
+own bound. No layout can meet that, so the constraints must change. The same
 paths stopped the route stage's gate once, when the shift mode was first
 loaded, before the gate was limited to functional setup.
 
@@ -80,3 +80,24 @@ ran on 52 windows drawn from 260, and 32,868 markers of 13 rules that stock
 blocks also break were not judged. The macros have no layout in the kit, so
 DRC and LVS take them as their LEF pins. Function, logic, power, IR and the
 project checks did not run in this record.
+
+Checks of the back end seen to fail
+-----------------------------------
+
+Each stop of the back-end stages was run once on an input that should fail
+it:
+
+============================= ============================================== ==============================================
+check                         bad input                                      result
+============================= ============================================== ==============================================
+clock tree limits (post-tree) the first tree, 16 taps, gates among sinks     stopped: insertion 431 ps, skew 242 ps
+global route overflow         incremental route after hold repair            stopped: 3 gcell edges over capacity
+gate to detailed routing      shift setup first included in the gate         stopped: worst setup -1,476 ps
+detailed route convergence    ``5_1_global`` with the M5 pin blocks removed  stopped: 3,707 violations after 150 s
+final route and wiring checks ``5_3_eco`` with the wire of ``ack_valid`` cut stopped: 1 route violation, 1 wiring fault
+GDS merge                     no empty cell allowed for the macro            stopped: no layout for ``fakeregfile_128x64``
+no shapes on M8, M9, V7, V8   final GDS with one box added on 80/0 (M8)      ``FAIL layers`` from the project's layer check
+============================= ============================================== ==============================================
+
+The layer check is the project's ``scripts/check_layers.py``. On the final
+GDS it reports ``PASS layers``.

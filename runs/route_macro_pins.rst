@@ -53,10 +53,10 @@ check channels. M6 is the only east-west layer over the macros, and the
 router already counts the grid's straps on it, so this stage keeps all of
 M6 (adjustment 0) and a little more of M4 (0.2), where the macro pins are.
 The global route after hold repair was first an incremental one and left
-three edges one track over; it is now a full global route, which ends with
+three edges one track over. It is now a full global route, which ends with
 none. The stage counts the edges of the router's congestion report whose
 usage exceeds their capacity and also asks the router for a routability
-check of the placed design; it stopped on the three edges before the full
+check of the placed design. It stopped on the three edges before the full
 route replaced the incremental one:
 
 ::

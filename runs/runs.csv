@@ -8,3 +8,7 @@ route_facing_lower_rows,global route,not read,not read,not run,61,not run,24147 
 route_facing_m6_010,global route,not read,not read,not run,2,not run,24147 core
 route_facing_wide_channel,global route,+74.5,0,not run,0,not run,24147 core / 5661 movable
 route_new_rtl,global route,+42.9,0,not run,0,not run,24147 core / 5685 movable
+cts_first_tree,clock tree (limits missed),not read,not read,not run,not run,not run,24147 core
+cts_gates_hung_nearby,post-CTS repair (limits missed),not read,not read,not read,not run,not run,24147 core
+route_no_pin_blocks,detailed route (stopped),+70.5 at global route,0,+7.9 at global route,44,"2,182",24147 core
+route_first_signoff,final and GDS,+128.3 func / -1456.9 shift,0 func / -14089 shift,+8.6,0,0,24147 core / 6225 cells
