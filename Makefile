@@ -9,6 +9,19 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 include tools/tools.mk
 
+# Content stamps
+# A stage depends on the stamps of its inputs. A stamp is rewritten only when
+# its file's content changes, so a stage is redone for a changed input and
+# not for a new date.
+STAMPS := build/stamps
+stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+.PHONY: FORCE
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_DEPS := $(RTL_FILES) rtl/beaune_ptr_config.vh
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS)
@@ -29,12 +42,12 @@ ci:
 
 # Seven-layer technology
 tech: $(TECH_DIR)/asap7_tech_7m.lef
-$(TECH_DIR)/asap7_tech_7m.lef: flow/tech/make_tech.tcl
+$(TECH_DIR)/asap7_tech_7m.lef: $(call stamp,flow/tech/make_tech.tcl)
 	tclsh flow/tech/make_tech.tcl $(PLATFORM_DIR) $(TECH_DIR)
 
 # Synthesis
 synth: $(SYNTH_DIR)/synth.v
-$(SYNTH_DIR)/synth.v: tools/synth.tcl $(SDC) $(RTL_DEPS)
+$(SYNTH_DIR)/synth.v: $(call stamp,tools/synth.tcl $(SDC) $(RTL_DEPS))
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC) rtl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -50,28 +63,28 @@ size: $(SYNTH_DIR)/synth.v
 
 # Floorplan, grid and scan flops
 floorplan: $(RESULTS)/2_1_floorplan.odb
-$(RESULTS)/2_1_floorplan.odb: flow/$(DESIGN)/floorplan.tcl $(SYNTH_DIR)/synth.v $(FLOW_DEPS)
+$(RESULTS)/2_1_floorplan.odb: $(call stamp,flow/$(DESIGN)/floorplan.tcl $(SYNTH_DIR)/synth.v $(FLOW_DEPS))
 	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(RESULTS)/2_1_floorplan.log 2>&1 \
 		|| (tail -30 $(RESULTS)/2_1_floorplan.log; exit 1)
 
 grid: $(RESULTS)/2_2_grid.odb
-$(RESULTS)/2_2_grid.odb: flow/$(DESIGN)/grid.tcl flow/$(DESIGN)/bumps.tcl $(RESULTS)/2_1_floorplan.odb
+$(RESULTS)/2_2_grid.odb: $(call stamp,flow/$(DESIGN)/grid.tcl flow/$(DESIGN)/bumps.tcl $(RESULTS)/2_1_floorplan.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/$(DESIGN)/grid.tcl > $(RESULTS)/2_2_grid.log 2>&1 \
 		|| (tail -30 $(RESULTS)/2_2_grid.log; exit 1)
 
 scan: $(RESULTS)/2_3_scan.odb
-$(RESULTS)/2_3_scan.odb: flow/scan_swap.tcl $(RESULTS)/2_2_grid.odb
+$(RESULTS)/2_3_scan.odb: $(call stamp,flow/scan_swap.tcl $(RESULTS)/2_2_grid.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_swap.tcl > $(RESULTS)/2_3_scan.log 2>&1 \
 		|| (tail -30 $(RESULTS)/2_3_scan.log; exit 1)
 
 # Global placement and scan stitching
 place: $(RESULTS)/3_1_place.odb
-$(RESULTS)/3_1_place.odb: flow/place.tcl $(RESULTS)/2_3_scan.odb
+$(RESULTS)/3_1_place.odb: $(call stamp,flow/place.tcl $(RESULTS)/2_3_scan.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/place.tcl > $(RESULTS)/3_1_place.log 2>&1 \
 		|| (tail -30 $(RESULTS)/3_1_place.log; exit 1)
 
 stitch: $(RESULTS)/3_2_stitch.odb
-$(RESULTS)/3_2_stitch.odb: flow/scan_stitch.tcl $(RESULTS)/3_1_place.odb
+$(RESULTS)/3_2_stitch.odb: $(call stamp,flow/scan_stitch.tcl $(RESULTS)/3_1_place.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_stitch.tcl > $(RESULTS)/3_2_stitch.log 2>&1 \
 		|| (tail -30 $(RESULTS)/3_2_stitch.log; exit 1)
 
@@ -120,12 +133,12 @@ check-floorplan: export SYNTH_CELLS = $(SYNTH_DIR)/cells.rpt
 
 # After CI: repair after placement, then global route
 repair: $(RESULTS)/3_3_repair.odb
-$(RESULTS)/3_3_repair.odb: flow/repair.tcl $(RESULTS)/3_2_stitch.odb
+$(RESULTS)/3_3_repair.odb: $(call stamp,flow/repair.tcl $(RESULTS)/3_2_stitch.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/repair.tcl > $(RESULTS)/3_3_repair.log 2>&1 \
 		|| (tail -30 $(RESULTS)/3_3_repair.log; exit 1)
 
 route: $(RESULTS)/5_1_route.odb
-$(RESULTS)/5_1_route.odb: flow/global_route.tcl $(RESULTS)/3_3_repair.odb
+$(RESULTS)/5_1_route.odb: $(call stamp,flow/global_route.tcl $(RESULTS)/3_3_repair.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/global_route.tcl > $(RESULTS)/5_1_route.log 2>&1 \
 		|| (tail -30 $(RESULTS)/5_1_route.log; exit 1)
 

@@ -83,8 +83,7 @@
   "flow": {
     "config": "flow/beaune_ptr/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
