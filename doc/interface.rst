@@ -120,8 +120,8 @@ written. For a feed statistics message, with or without reject reasons,
 dropped and ``[63:48]`` the feed messages applied, each modulo 65,536 since the
 later of the two resets. The counts include every message whose last word was
 taken on ``md_*`` at least 64 core cycles before the statistics message was
-taken, and at least 64 core cycles before the first rise of ``ord_tready``
-after a core reset.
+taken. A word taken before the first rise of ``ord_tready`` after a core
+reset counts here as taken at that rise.
 
 Tables
 ------

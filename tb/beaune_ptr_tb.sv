@@ -683,6 +683,8 @@ module beaune_ptr_tb;
   bit         last_taken_last = 1;
   bit         init_watch = 0;
   int         init_words = 0;
+  int         init_kept_words = 0;
+  bit         init_discarding = 0;
   real        feed_word_times [$];
 
   task automatic feed_step();
@@ -719,6 +721,8 @@ module beaune_ptr_tb;
           feed_in_reset = 0;
           init_watch = waiting_ready || core_in_reset;
           init_words = 0;
+          init_kept_words = 0;
+          init_discarding = 1;
         end else if (feed_high_edges >= (inject == "rise" ? 2 : 16)) begin
           fail("md_tready not high within 16 feed cycles after both reset pins rose");
         end
@@ -730,14 +734,16 @@ module beaune_ptr_tb;
     if (md_ready_watch && !md_tready)
       fail($sformatf("md_tready low at feed edge %0d under full-rate traffic", feed_edge));
 
-    // Behind the initialization the FIFO may fill, but md_tready must take 16 words first
+    // Behind the initialization the FIFO may fill. The specification leaves open how many
+    // words the parser takes out while it waits, so a word counts as held from its handshake.
     if (init_watch) begin
       if (!waiting_ready && !core_in_reset && core_edge - ready_edge > 64) begin
         init_watch = 0;
       end else if (!md_tready && !any_low && !feed_in_reset) begin
-        if (init_words < 16)
-          fail($sformatf("md_tready fell after %0d words, with the crossing FIFO not full", init_words));
-        $display("md_tready fell behind the initialization after %0d words", init_words);
+        if (init_words < (inject == "fifo" ? 64 : 14))
+          fail($sformatf("md_tready fell after %0d words, before the crossing FIFO could hold 14", init_words));
+        $display("md_tready fell behind the initialization after %0d words, %0d of them after the discarded message",
+                 init_words, init_kept_words);
         init_watch = 0;
       end
     end
@@ -768,6 +774,10 @@ module beaune_ptr_tb;
       md_offering = 0;
       feed_words_taken++;
       init_words++;
+      if (!init_discarding)
+        init_kept_words++;
+      if (md_tlast)
+        init_discarding = 0;
     end
   endtask
 
@@ -1148,70 +1158,74 @@ module beaune_ptr_tb;
     drain(2000);
     feed_settle(2000);
 
-    for (int distance = 1; distance <= 4; distance++) begin
-      account = 10 + distance;
-      slot = 10 + distance;
-      session = 10 + distance;
-      symbol = 40;
+    // Every pass puts its slots in another eighth of the slot range, and its accounts and
+    // sessions in the other half of theirs, so that each memory bank meets every distance.
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        account = 128 * (pass % 2) + 10 + distance;
+        slot = 128 * pass + 10 + distance;
+        session = 128 * (pass % 2) + 10 + distance;
+        symbol = pool_symbols[pass % 5];
 
-      // credit of 1,000 against two orders of 600
-      send(credit_beat(account, 64'd1000, next_tag()));
-      send(headroom_beat(slot, 32'd1000, 32'd1000, next_tag()));
-      send(headroom_beat(slot + 100, 32'd1000, 32'd1000, next_tag()));
-      send(tokens_beat(session, 16'd100, 16'd100, 4'd0, next_tag()));
-      send(tokens_beat(session + 100, 16'd100, 16'd100, 4'd0, next_tag()));
-      drain(500);
-      hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd6, 32'd100, new_order_id(0)),
-                  order_beat(0, session + 100, account, symbol, slot + 100, 32'd6, 32'd100, new_order_id(0)));
-      drain(500);
+        // credit of 1,000 against two orders of 600
+        send(credit_beat(account, 64'd1000, next_tag()));
+        send(headroom_beat(slot, 32'd1000, 32'd1000, next_tag()));
+        send(headroom_beat(slot + 100, 32'd1000, 32'd1000, next_tag()));
+        send(tokens_beat(session, 16'd100, 16'd100, 4'd0, next_tag()));
+        send(tokens_beat(session + 100, 16'd100, 16'd100, 4'd0, next_tag()));
+        drain(500);
+        hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd6, 32'd100, new_order_id(0)),
+                    order_beat(0, session + 100, account, symbol, slot + 100, 32'd6, 32'd100, new_order_id(0)));
+        drain(500);
 
-      // headroom of 100 against two buys of 60, and two sells
-      send(credit_beat(account, 64'd100000, next_tag()));
-      send(headroom_beat(slot, 32'd100, 32'd100, next_tag()));
-      drain(500);
-      hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd60, new_order_id(0)),
-                  order_beat(0, session + 100, account + 100, symbol, slot, 32'd10, 32'd60, new_order_id(0)));
-      hazard_pair(distance, order_beat(1, session, account, symbol, slot, 32'd10, 32'd60, new_order_id(0)),
-                  order_beat(1, session + 100, account + 100, symbol, slot, 32'd10, 32'd60, new_order_id(0)));
-      drain(500);
+        // headroom of 100 against two buys of 60, and two sells
+        send(credit_beat(account, 64'd100000, next_tag()));
+        send(headroom_beat(slot, 32'd100, 32'd100, next_tag()));
+        drain(500);
+        hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd60, new_order_id(0)),
+                    order_beat(0, session + 100, account + 100, symbol, slot, 32'd10, 32'd60, new_order_id(0)));
+        hazard_pair(distance, order_beat(1, session, account, symbol, slot, 32'd10, 32'd60, new_order_id(0)),
+                    order_beat(1, session + 100, account + 100, symbol, slot, 32'd10, 32'd60, new_order_id(0)));
+        drain(500);
 
-      // one token against two orders
-      send(credit_beat(account + 100, 64'd100000, next_tag()));
-      send(headroom_beat(slot, 32'd1000, 32'd1000, next_tag()));
-      send(tokens_beat(session, 16'd1, 16'd1, 4'd0, next_tag()));
-      drain(500);
-      hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)),
-                  order_beat(0, session, account + 100, symbol, slot + 100, 32'd10, 32'd1, new_order_id(0)));
-      drain(500);
+        // one token against two orders
+        send(credit_beat(account + 100, 64'd100000, next_tag()));
+        send(headroom_beat(slot, 32'd1000, 32'd1000, next_tag()));
+        send(tokens_beat(session, 16'd1, 16'd1, 4'd0, next_tag()));
+        drain(500);
+        hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)),
+                    order_beat(0, session, account + 100, symbol, slot + 100, 32'd10, 32'd1, new_order_id(0)));
+        drain(500);
 
-      // symbol halt then order, release then order
-      send(tokens_beat(session, 16'd100, 16'd100, 4'd0, next_tag()));
-      hazard_pair(distance, halt_beat(symbol, 1'b1, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
-      hazard_pair(distance, halt_beat(symbol, 1'b0, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
-      drain(500);
+        // symbol halt then order, release then order
+        send(tokens_beat(session, 16'd100, 16'd100, 4'd0, next_tag()));
+        hazard_pair(distance, halt_beat(symbol, 1'b1, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
+        hazard_pair(distance, halt_beat(symbol, 1'b0, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
+        drain(500);
 
-      // configuration writes before and after orders, and configuration after configuration
-      hazard_pair(distance, credit_beat(account, 64'd0, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
-      hazard_pair(distance, credit_beat(account, 64'd1000, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
-      hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd50, new_order_id(0)),
-                  credit_beat(account, 64'd600, next_tag()));
-      send(order_beat(0, session, account, symbol, slot, 32'd6, 32'd100, new_order_id(0)));
-      hazard_pair(distance, headroom_beat(slot, 32'd0, 32'd5, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
-      hazard_pair(distance, headroom_beat(slot, 32'd5, 32'd0, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
-      hazard_pair(distance, tokens_beat(session, 16'd0, 16'd3, 4'd0, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
-      hazard_pair(distance, tokens_beat(session, 16'd2, 16'd3, 4'd0, next_tag()),
-                  order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
-      hazard_pair(distance, credit_beat(account, 64'd0, next_tag()), credit_beat(account, 64'd7, next_tag()));
-      send(order_beat(0, session, account, symbol, slot, 32'd7, 32'd1, new_order_id(0)));
-      send(order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
-      drain(500);
+        // configuration writes before and after orders, and configuration after configuration
+        hazard_pair(distance, credit_beat(account, 64'd0, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
+        hazard_pair(distance, credit_beat(account, 64'd1000, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd10, 32'd1, new_order_id(0)));
+        hazard_pair(distance, order_beat(0, session, account, symbol, slot, 32'd10, 32'd50, new_order_id(0)),
+                    credit_beat(account, 64'd600, next_tag()));
+        send(order_beat(0, session, account, symbol, slot, 32'd6, 32'd100, new_order_id(0)));
+        hazard_pair(distance, headroom_beat(slot, 32'd0, 32'd5, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
+        hazard_pair(distance, headroom_beat(slot, 32'd5, 32'd0, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
+        hazard_pair(distance, tokens_beat(session, 16'd0, 16'd3, 4'd0, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
+        hazard_pair(distance, tokens_beat(session, 16'd2, 16'd3, 4'd0, next_tag()),
+                    order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
+        hazard_pair(distance, credit_beat(account, 64'd0, next_tag()), credit_beat(account, 64'd7, next_tag()));
+        send(order_beat(0, session, account, symbol, slot, 32'd7, 32'd1, new_order_id(0)));
+        send(order_beat(0, session, account, symbol, slot, 32'd1, 32'd1, new_order_id(0)));
+        drain(500);
+      end
     end
 
     // one token an epoch: an order every cycle finds the exact edge at which the epoch advances
@@ -1227,10 +1241,10 @@ module beaune_ptr_tb;
       send(dense_message(0));
     drain(5000);
 
-    // every kind of entry met at every distance
+    // Every kind of entry met at every distance. The format is one literal, because a
+    // concatenated format prints as a number in Verilator.
     for (int kind = 0; kind < 4; kind++)
-      $display({"pairs on table %0d at distances 1 to 4: order-order %0d %0d %0d %0d, ",
-                "configuration-order %0d %0d %0d %0d, order-configuration %0d %0d %0d %0d"},
+      $display("pairs on table %0d, distances 1 to 4: order-order %0d %0d %0d %0d, config-order %0d %0d %0d %0d, order-config %0d %0d %0d %0d",
                kind, pair_hits[kind][0][1], pair_hits[kind][0][2], pair_hits[kind][0][3], pair_hits[kind][0][4],
                pair_hits[kind][1][1], pair_hits[kind][1][2], pair_hits[kind][1][3], pair_hits[kind][1][4],
                pair_hits[kind][2][1], pair_hits[kind][2][2], pair_hits[kind][2][3], pair_hits[kind][2][4]);
@@ -2038,7 +2052,7 @@ module beaune_ptr_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     // +inject= bends one check on purpose (record, text, latency, gap, reset, rise,
-    // statistics, axi or window), to see that check fail; +trace lists every handshake
+    // statistics, axi, window or fifo), to see that check fail; +trace lists every handshake
     void'($value$plusargs("inject=%s", inject));
     trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", core_period))
