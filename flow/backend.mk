@@ -5,6 +5,7 @@
 BACKEND_THREADS := 4
 KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEWS := $(RESULTS)/views
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: cts post-cts detail-route eco finish gds views signoff
 
@@ -14,31 +15,32 @@ $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef: THREADS = $(BACKEND_THREADS)
 
 # Clock tree
 cts: $(RESULTS)/4_1_cts.odb
-$(RESULTS)/4_1_cts.odb: flow/cts.tcl flow/$(DESIGN)/clock.tcl $(RESULTS)/3_3_repair.odb
+$(RESULTS)/4_1_cts.odb: flow/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC) $(RESULTS)/3_3_repair.odb
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_cts.log 2>&1 \
 		|| (tail -30 $(RESULTS)/4_1_cts.log; exit 1)
 
 # Clock gates on the tree, port budgets after it, setup and hold repair
 post-cts: $(RESULTS)/4_2_post_cts.odb
-$(RESULTS)/4_2_post_cts.odb: flow/post_cts.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(RESULTS)/4_1_cts.odb
+$(RESULTS)/4_2_post_cts.odb: flow/post_cts.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/4_1_cts.odb
 	$(LAYOUT_ENV) $(LAYOUT) flow/post_cts.tcl > $(RESULTS)/4_2_post_cts.log 2>&1 \
 		|| (tail -30 $(RESULTS)/4_2_post_cts.log; exit 1)
 
 # Global route, then detailed route once it has no overflow and timing is near
 detail-route: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_2_route.odb: flow/detail_route.tcl flow/corners.tcl $(RESULTS)/4_2_post_cts.odb
+$(RESULTS)/5_2_route.odb: flow/detail_route.tcl flow/corners.tcl $(MODE_SDCS) $(RESULTS)/4_2_post_cts.odb
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 \
 		|| (tail -30 $(RESULTS)/5_2_route.log; exit 1)
 
 # ECO for the last violations on the routed layout
 eco: $(RESULTS)/5_3_eco.odb
-$(RESULTS)/5_3_eco.odb: flow/eco.tcl flow/$(DESIGN)/eco.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(RESULTS)/5_2_route.odb
+$(RESULTS)/5_3_eco.odb: flow/eco.tcl flow/$(DESIGN)/eco.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) \
+		$(RESULTS)/5_2_route.odb
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(RESULTS)/5_3_eco.log 2>&1 \
 		|| (tail -30 $(RESULTS)/5_3_eco.log; exit 1)
 
 # Final database, DEF and netlist, with the last checks and figures
 finish: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: flow/finish.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(RESULTS)/5_3_eco.odb
+$(RESULTS)/6_final.odb: flow/finish.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/5_3_eco.odb
 	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
 		|| (tail -30 $(RESULTS)/6_final.log; exit 1)
 
@@ -54,12 +56,12 @@ $(RESULTS)/6_final.gds: flow/gds/merge_gds.py $(RESULTS)/6_final.odb $(TECH_DIR)
 # Hand-off views: abstract, netlist, parasitics and constraints, then a
 # timing model for each corner, each in a session of its own
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib)
-$(VIEWS)/$(DESIGN).lef: flow/views.tcl $(RESULTS)/6_final.odb
+$(VIEWS)/$(DESIGN).lef: flow/views.tcl $(SDC) $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	$(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views.log 2>&1 \
 		|| (tail -30 $(VIEWS)/views.log; exit 1)
 $(VIEWS)/$(DESIGN)_%.lib: THREADS = $(BACKEND_THREADS)
-$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/corners.tcl $(RESULTS)/6_final.odb
+$(VIEWS)/$(DESIGN)_%.lib: flow/views.tcl flow/corners.tcl $(SDC) $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
 		|| (tail -30 $(VIEWS)/views_$*.log; exit 1)

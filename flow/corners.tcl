@@ -25,7 +25,7 @@ proc read_corner {corner} {
     foreach file [lrange [corner_libraries $corner] 0 end-1] { read_liberty $file }
 }
 
-# One scene for each corner named, in the order given; the first becomes the
+# One scene for each corner named, in the order given. The first becomes the
 # default scene. SS is read already.
 proc define_corner_scenes {corners} {
     foreach corner $corners {

@@ -77,20 +77,15 @@ if {$overflow > 0 || !$routable} { error "global routing left overflow, see $res
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this finds nothing on
-# ASAP7; it stays for a kit that has them.
+# ASAP7, and it stays for a kit that has them.
 check_antennas -report_file $results/5_2_antenna.rpt
 
 # Gate to detailed routing
-# Functional setup may miss by 2% of the core period and hold in either mode
-# by 10 ps at most; the ECO stage takes the rest on extracted wires. Scan
-# shift setup is reported, not judged here: its misses run from the reset
-# ports, whose input delay in that mode exceeds their 1 ns bound, which no
-# layout can mend.
-set setup_slack [worst_slack_of {func_ss func_ff} max]
-set shift_setup_slack [worst_slack_of {shift_ss shift_ff} max]
+# Setup in either mode may miss by 2% of the core period and hold by 10 ps
+# at most. The ECO stage takes the rest on extracted wires.
+set setup_slack [worst_slack_of {func_ss func_ff shift_ss shift_ff} max]
 set hold_slack [worst_slack_of {func_ss func_ff shift_ss shift_ff} min]
-puts [format "route: worst setup slack %.1f ps (shift %.1f ps), worst hold slack %.1f ps on global routes" \
-    $setup_slack $shift_setup_slack $hold_slack]
+puts [format "route: worst setup slack %.1f ps, worst hold slack %.1f ps on global routes" $setup_slack $hold_slack]
 if {$setup_slack < -20 || $hold_slack < -10} {
     error "timing is too far from met for detailed routing"
 }
@@ -98,9 +93,9 @@ save_stage 5_1_global
 
 # Detailed route
 # A route that has not converged after the time limit stops with its
-# violations left. A few are left to the ECO stage; more than that fail the
+# violations left. A few are left to the ECO stage, and more than that fail the
 # stage, with the DEF kept for a look.
-set route_hours 2.5
+set route_hours 1
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -droute_time_limit [expr {int($route_hours * 3600)}] \
     -output_drc $results/5_2_route_drc.rpt -verbose 1

@@ -1,5 +1,6 @@
 # After the tree: the clock gates join it, port budgets follow it, then
-# setup and hold repair with the slow and fast corners loaded together
+# setup and hold repair in both modes with the slow and fast corners loaded
+# together
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
@@ -28,6 +29,14 @@ define_mode_scenes {SS FF}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_timing_summary $results/4_1_cts
+
+# Long wires
+# Sign-off extracts with the kit's wire resistance, under which a small
+# driver at the end of a long net breaks the 320 ps slew limit while the
+# flow's timer reads a third of that. No wire runs longer than this
+# unbuffered.
+set max_wire_length 100
+repair_design -max_wire_length $max_wire_length
 
 # Setup first, then hold. Both keep a margin for what routing and
 # extraction take.

@@ -1,6 +1,6 @@
 # Hand-off views of the final layout. With CORNER set (SS, TT or FF) this
-# session writes that corner's timing model alone; without it, the abstract,
-# netlist, parasitics and constraints.
+# session writes that corner's timing model alone. Without it, the session
+# writes the abstract, netlist, parasitics and constraints.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl

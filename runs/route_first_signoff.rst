@@ -51,11 +51,26 @@ What failed
      ...
      1.0000    1.0000   max_delay
 
-The scan shift constraints give the reset ports a 2 ns input delay and keep
-the 1 ns bound between the clocks, so the path starts a nanosecond past its
-own bound. No layout can meet that, so the constraints must change. The same
-paths stopped the route stage's gate once, when the shift mode was first
-loaded, before the gate was limited to functional setup.
+The scan shift constraints gave the reset ports a 2 ns input delay and kept
+the 1 ns bound between the clocks, so the path started a nanosecond past its
+own bound, which no layout can meet. The same paths stopped the route stage's
+gate when the shift mode was first loaded, and for this run the gate judged
+functional setup only. The shift constraints now hold both reset pins
+inactive by case analysis, and the gate judges setup in both modes again. A
+rerun of the back end from the same placement with them met setup in both
+modes:
+
+=================================== ============
+figure (flow, extracted)            value
+=================================== ============
+setup WNS func, SS / FF             +23.4 / +232.2 ps
+setup WNS shift, SS / FF            +687.8 / +838.9 ps
+hold WNS, SS / FF (both modes)      +29.1 / +9.2 ps
+core_clk insertion, skew            272.0 ps, 35.4 ps
+placed cells                        41,476
+=================================== ============
+
+Sign-off did not run on that layout.
 
 An earlier run, repaired in mode ``func`` alone, also missed hold in shift by
 27 ps from ``feed_rst_n`` to its synchronizer. Both modes are now loaded for

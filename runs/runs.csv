@@ -12,3 +12,5 @@ cts_first_tree,clock tree (limits missed),not read,not read,not run,not run,not 
 cts_gates_hung_nearby,post-CTS repair (limits missed),not read,not read,not read,not run,not run,24147 core
 route_no_pin_blocks,detailed route (stopped),+70.5 at global route,0,+7.9 at global route,44,"2,182",24147 core
 route_first_signoff,final and GDS,+128.3 func / -1456.9 shift,0 func / -14089 shift,+8.6,0,0,24147 core / 6225 cells
+route_shift_resets_held,final (no sign-off),+23.4 func / +687.8 shift,0,+9.2,0,0,24147 core
+route_long_wires,final (sign-off electrical/slack/clocks),+57.4 func / +711.9 shift,0,+3.4,0,0,24147 core
