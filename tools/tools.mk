@@ -17,7 +17,7 @@ REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS) \
 REFERENCE_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) '
 
 # A layout step: the script runs in a fresh session and exits.
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence job: JOB_FILE. The RTL is proved against the synthesized
 # netlist (tools/equivalence.yaml), and that netlist against the stitched
