@@ -25,19 +25,20 @@ FORCE:
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_DEPS := $(RTL_FILES) rtl/beaune_ptr_config.vh
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS)
-FLOW_DEPS := flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
+FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all ci tech synth size floorplan grid scan place stitch ci-flow equivalence early \
+.PHONY: all ci picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
 	check-floorplan repair route images power-sources clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
 
-# Continuous integration: the bench, its coverage and mutants, then the flow
-# through placement with its checks
+# Continuous integration: the bench, its coverage and mutants, the bench at
+# two converters, then the flow through placement with its checks
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) --no-print-directory bench-converters-2
 	$(MAKE) --no-print-directory ci-flow
 
 # Seven-layer technology
@@ -147,6 +148,11 @@ images: $(RESULTS)/5_1_route.odb
 	DEF=$(RESULTS)/5_1_route.def IMAGE_PREFIX=runs/$(DESIGN)_route TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) scripts/layout_images.tcl > $(RESULTS)/images.log 2>&1 || (tail -20 $(RESULTS)/images.log; exit 1)
 
+# Small picture of the final layout for the README
+picture: $(RESULTS)/6_final.odb
+	DEF=$(RESULTS)/6_final.def PICTURE=runs/$(DESIGN)_final.png TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) scripts/layout_picture.tcl > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; exit 1)
+
 # Bump feed points for sign-off, from the outline
 power-sources:
 	tclsh scripts/make_power_sources.tcl > signoff/$(DESIGN).power.toml
@@ -157,3 +163,4 @@ clean:
 # Back end after placement, and the project's own checks
 include flow/backend.mk
 include scripts/checks.mk
+include tests/converters.mk

@@ -71,7 +71,7 @@ if {[file exists $results/5_2_congestion.rpt]} {
     }
     close $report
 }
-set routable [check_routability -congestion_iterations 100 -report_file $results/5_2_routability.rpt]
+set routable [placement_is_routable $results/5_2_routability.rpt]
 puts "route: $overflow gcell edges over capacity after global routing, routability check [expr {$routable ? "clean" : "not clean"}]"
 if {$overflow > 0 || !$routable} { error "global routing left overflow, see $results/5_2_congestion.rpt and $results/5_2_routability.rpt" }
 

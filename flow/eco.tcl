@@ -16,14 +16,12 @@ extract_parasitics -ext_model_file $rules -for_timing
 report_timing_summary $results/5_3_eco_before
 
 # Repair rounds, each routed and extracted again
-repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit [expr {$eco_route_minutes * 60}]]
+repair_on_routed_wires $eco_rounds $eco_setup_margin $eco_hold_margin $rules M2 M7 $eco_route_minutes
 
 # Last route violations
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-    set violations [finish_route]
+    set violations [route_last_violations]
 }
 puts "eco: $violations route violations left"
 

@@ -14,7 +14,7 @@ check_supplies
 detailed_route -check_only -output_drc $results/6_final_drc.rpt
 set route_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $results/6_final_antenna.rpt]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

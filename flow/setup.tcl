@@ -8,6 +8,11 @@ file mkdir $results
 
 source [file dirname [info script]]/beaune_ptr/setup.tcl
 
+# Layout commands that only some tools have, behind names of the flow's own
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # Physical views, for the first step; later steps read them from the database
 proc read_physical_views {} {
     global tech_dir platform_dir macro_master

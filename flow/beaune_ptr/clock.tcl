@@ -188,7 +188,7 @@ proc build_core_clock {} {
     # Trunk rule and layers
     create_ndr -name clock_trunk -width [list M6:M7 $::trunk_width] -spacing {M6:M7 *2}
     assign_ndr -ndr clock_trunk -net [$trunk getName]
-    set_net_routing -layers $::trunk_layers [get_nets [$trunk getName]]
+    restrict_net_layers $::trunk_layers [get_nets [$trunk getName]]
     return [concat $taps $gated]
 }
 
