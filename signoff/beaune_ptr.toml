@@ -47,12 +47,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in every domain that it clears"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "feed_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the reset pins past their synchronizers, and the tester holds them during shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_feed_fifo.write_gray", "u_feed_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing a word"
