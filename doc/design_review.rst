@@ -23,17 +23,17 @@ Findings on the first plan
      - A message reads at edge n + 1 and writes at n + 4, so the third message after it reads on the write edge and gets the old entry. With only two result registers in U, a credit of 1,000 funds two orders of 600 sent three cycles apart.
      - serious
      - U selects among the registered read data and three result registers, youngest match first, with the slot compares made in D.
-     - run ``test=hazards``
+     - run ``test=hazard``, which meets distances 1 to 4 in every bank of every table
    * - R2
      - A registered ``ack_ready`` or ``tx_tready`` tells the source one edge late, so each stream can move only every other cycle. Rendering then needs 16 converter cycles an order, the decision takes 8 cycles and a check takes 2.
      - serious
      - Both ready inputs drive the load enables of two-entry output stages directly. Every other input is a pin register.
-     - run ``test=workload`` (figures), run ``test=backpressure``, placed timing of both ready paths
+     - run ``test=workload`` (figures), runs ``test=handshake``, slow-corner timing of both ready paths in the routed layout
    * - R3
      - With three converters, four fields an order still take two rounds, so an order takes 4 cycles and 12 converter cycles, above 8.
      - serious
      - Only 2 and 4 converters are built.
-     - goal ``converter_cycles_per_order``; bench at the other converter count, listed in the run records
+     - goal ``converter_cycles_per_order``; ``make bench-converters-2`` (workload and hazard runs at two converters)
    * - R4
      - 1,024 back-to-back symbol configuration packets keep the symbol write port for 1,024 cycles. The feed FIFO fills after about 41 cycles and the MAC is held off for about 980 ns.
      - serious
@@ -43,47 +43,47 @@ Findings on the first plan
      - A synchronously cleared ready output is still high at the edge after the reset pin falls, so a beat is taken while the logic behind it is in reset and lost with no record.
      - serious
      - Each handshake output is cleared from the second stage of its reset synchronizer, one edge before the logic behind it is reset, so no transfer is taken or offered while that logic is in reset (see also S3).
-     - run ``test=resets``; four-state simulation of the handshake outputs
+     - runs ``test=core_reset``, ``test=feed_reset``, ``test=reset_both`` and ``test=crossing_reset``; the four-state check of the handshake outputs
    * - R6
      - A core reset after three words of a feed frame resumes mid-frame and parses the fourth word as a header. A feed reset alone leaves the parser holding half a message.
      - serious
      - After any reset that clears the FIFO the feed path drops words up to the next ``md_tlast``, and both resets return the parser to a message boundary. A message whose ``md_tlast`` falls elsewhere than its type says is dropped and counted.
-     - run ``test=resets``, run ``test=feed``
+     - runs ``test=feed_reset``, ``test=crossing_reset`` and ``test=feed``
    * - R7
      - A core reset between the two beats of an egress packet clears the egress pointers after the TCP engine took beat 1, and the next order's beats are joined to the half order.
      - serious
      - ``tx_tvalid`` falls with the core reset and the open packet is abandoned. The integration notes require the TCP engine's receive side to be reset with ``core_rst_n``.
-     - run ``test=resets``
+     - run ``test=core_reset``
    * - R8
      - After power-up the tables hold random words, so an order for an unconfigured account meets random credit, headroom, tokens and band and can be accepted.
      - serious
      - Every core reset starts a 128-cycle closed initialization of the 20 check macros, and ``ord_tready`` rises after it.
-     - run ``test=resets``; gate-level runs from random memory contents
+     - run ``test=core_reset``; the gate-level runs from random memory contents
    * - R9
      - Check macros in back-to-back pairs face away from the logic. Three macros send 426 nets across the inner pair on M6, against 341 free tracks.
      - serious
      - Face-to-face pairs (MY on the west, R0 on the east) around north-south channels that open onto the risk logic and hold the D registers.
-     - placement and global route record in runs/
+     - placement and global route records in runs/ (no overflow after the tree, no router violation)
    * - R10
      - The 50 ps hold on 80 to 144 macro inputs each can take about five buffers an input, which the size estimate left out.
      - serious
-     - ``wmask_in`` tied high on 16 of the 20 check macros and on the text macros (the symbol macros need a mask, see S2), macro clock gates joined early in the tree, and the converter count chosen from a projected placed count that includes tree and hold buffers.
-     - size projection and placed count in runs/
+     - ``wmask_in`` tied high on the twelve position, credit and token macros and on the four text macros (the symbol macros need a mask, see S2), macro clock gates joined early in the tree, and the converter count chosen from a projected placed count that includes tree and hold buffers.
+     - size projection in the floorplan record, 41,245 placed in run final_1
    * - R11
      - The macro Liberty charges about 2.7 mW a running clock pin, sign-off adds 2 mW a macro and the block draws about 110 mW. One feed point a bump on a 40 um pitch gives about 4% of drop.
      - serious
      - Macro clocks gated by access, each rail with a bump within 30 um of every edge, a feed point on every M7 strap under each pad, and a grid derived from a 110 mW budget.
-     - static drop at the first full sign-off run
+     - sign-off ``ir`` in run final_1 (1.70%)
    * - R12
      - The locked cell ceiling of 100,000 lets a 150,000-cell netlist pass the size check.
      - serious as raised
      - No change to the limit. It is a ceiling at twice the estimate because synthesis settings alone move the count by half. The size target is the placed count, reported by a project script and set through the converter count.
-     - placed count in the README at every routed run
+     - placed count in the README's table, from run final_1
    * - R13
      - Token refill inside U lengthens the loop to about 990 ps by gate count, against about 925 ps.
      - minor
      - The refill is computed on the raw read data ahead of the D register, and U adds at most one epoch step to a forwarded bucket.
-     - slow-corner timing of the U loop in the placement record
+     - slow-corner timing in the placement record (the U-stage token update at +74.5 ps) and sign-off ``slack`` in run final_1
    * - R14
      - Every input was given 600 ps inside the block, but ``tx_tready`` has only 1,000 - 550 = 450 ps.
      - minor
@@ -106,19 +106,19 @@ Cases from the second reading
      - The parser writes symbol 5 at the edge at which an order samples the read address of symbol 5. Nothing in the pipeline replaces that read, so the order depends on the macro's read-during-write behaviour, which the kit does not define.
      - serious
      - The parser's write address is compared with the symbol read address at every edge, and on a match the parser's fields are passed around the macro into D.
-     - run ``test=feed`` (orders on the updated symbol at the write edge)
+     - run ``test=window`` (orders every cycle around updates of their symbol), run ``test=feed``
    * - S2
      - Every write was a whole word, so the parser's next price update rewrote the status byte and lifted a halt set by configuration, including the closed state after reset.
      - serious
      - The symbol macros take a write mask by source. The parser writes price, band and feed halt, configuration writes only the configuration halt, and only written fields are forwarded.
-     - run ``test=hazards``, run ``test=feed``
+     - run ``test=hazard`` (halts at distances 1, 3 and 4, since the gap after a halt leaves no message at distance 2), run ``test=window`` (configuration and feed halts on one symbol)
    * - S3
      - A handshake output cleared by an asynchronously cleared synchronizer falls at any time against the neighbour's clock, which can catch the fall inside its setup window.
      - serious
      - Reset assertion is synchronized as well as release. Each handshake output falls on its own clock from the second synchronizer stage, and the logic behind it is reset one edge later.
-     - run ``test=resets``
+     - runs ``test=core_reset`` and ``test=feed_reset`` (each handshake output low from the fourth edge of its clock)
    * - S4
      - A token configuration carried a last epoch that the host cannot know, so a bucket configured with no tokens refilled by the whole epoch count at the next read.
      - serious
      - The block stores the configuration message's own epoch as the last epoch, and the packet carries none.
-     - run ``test=hazards``
+     - run ``test=hazard`` (token configuration, then an order every cycle across an epoch edge)

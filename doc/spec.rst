@@ -307,3 +307,12 @@ most 500 flops each, one clock a chain. With 6,905 core and 1,265 feed flops
 there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on the west
 edge, and chains 3 to 19 on ``core_clk`` on the south edge. No chain ends on
 the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 86b79f3, after the first whole sign-off runs,
+with the bench reaching 100% of lines and 99.3% of branches, and coverage and
+mutants in continuous integration. The outline of 198.72 x 125.01 um is fixed
+with it. A later change to the RTL needs a reason from a report, a review or a
+failing test.

@@ -14,3 +14,4 @@ route_no_pin_blocks,detailed route (stopped),+70.5 at global route,0,+7.9 at glo
 route_first_signoff,final and GDS,+128.3 func / -1456.9 shift,0 func / -14089 shift,+8.6,0,0,24147 core / 6225 cells
 route_shift_resets_held,final (no sign-off),+23.4 func / +687.8 shift,0,+9.2,0,0,24147 core
 route_long_wires,final (sign-off electrical/slack/clocks),+57.4 func / +711.9 shift,0,+3.4,0,0,24147 core
+final_1,whole sign-off (OPEN: routing tool row),+68.7 func SS / +703 shift SS,0,+8.3 (FF),0,0 (33320 stock markers not judged),24147 core / 6237 cells
