@@ -1,0 +1,31 @@
+Converter count from the size projection
+========================================
+
+``make size`` synthesizes the RTL as it stands and a copy with two
+converters, and projects the placed count of each: the synthesized cells, a
+clock tree of about one buffer for twenty flops, up to 9,600 hold buffers at
+the macro inputs (24 macros, about 80 inputs each, up to five buffers an
+input, since the macros need 50 ps of hold at every corner) and about 8% of
+repair buffers.
+
+::
+
+    CONVERTERS=4: 31997 cells (8174 flops), + 409 clock, + 9600 hold, + 2560 repair = 44566 projected
+    CONVERTERS=2: 28484 cells (7682 flops), + 385 clock, + 9600 hold, + 2279 repair = 40748 projected
+    nearest to 50000: CONVERTERS=4
+
+Both lie below 50,000, and four converters lies nearer, so the block is built
+with four. The first routed runs confirm the choice: the whole sign-off of
+run final_1 counts 41,245 placed instances (41,221 cells and 24 macros). The
+projection overstated the hold buffers, because the macro clock gates join
+the tree at a point that leaves the macro inputs little hold to repair. With
+two converters the routed count would lie about 3,500 lower, further from the
+plan. The count stays 17% under the plan, and the design is not padded to
+reach it.
+
+=============== =================== ================== ==================
+converters      synthesized cells   projected placed   placed, routed
+=============== =================== ================== ==================
+4 (built)       31,997              44,566             41,245 (final_1)
+2               28,484              40,748             not built
+=============== =================== ================== ==================
