@@ -17,8 +17,8 @@ repair buffers.
 Both lie below 50,000, and four converters lies nearer, so the block is built
 with four. The first routed runs confirm the choice: the whole sign-off of
 run final_1 counts 41,245 placed instances (41,221 cells and 24 macros). The
-projection overstated the hold buffers, because the macro clock gates join
-the tree at a point that leaves the macro inputs little hold to repair. With
+projection overstated the hold buffers: hold repair inserted about 5,200,
+not 9,600. With
 two converters the routed count would lie about 3,500 lower, further from the
 plan. The count stays 17% under the plan, and the design is not padded to
 reach it.
