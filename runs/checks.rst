@@ -12,7 +12,7 @@ the cell models for the simulator go to ``build/beaune_ptr/checks``.
 =================== ======================================================= =========================================
 target              what it measures                                        limit
 =================== ======================================================= =========================================
-check-instances     placed standard cells and macros, and utilization       at most 100,000, planned about 50,000
+check-instances     placed standard cells and macros, and utilization       at most 82,000, planned about 41,000
 check-vt-mix        SLVT cells as a share of the standard cells             at most 35%
 check-track-share   M6 and M7 track length left free by the power grid      at least 65% on each layer
 check-layers        wire layers of every net in the DEF, shapes in the GDS  nothing above M7, nothing on M8, M9, V7, V8

@@ -19,9 +19,16 @@ with four. The first routed runs confirm the choice: the whole sign-off of
 run final_1 counts 41,245 placed instances (41,221 cells and 24 macros). The
 projection overstated the hold buffers: hold repair inserted about 5,200,
 not 9,600. With
-two converters the routed count would lie about 3,500 lower, further from the
-plan. The count stays 17% under the plan, and the design is not padded to
-reach it.
+two converters the routed count would lie about 3,500 lower.
+
+The first estimate of about 50,000 placed instances was the error, not the
+design. The planned size is therefore corrected from this first routed layout
+to about 41,000 placed instances with four converters, and the ceiling in the
+specification's limits is now 82,000, twice that. The projection script keeps
+the first estimate as its target, because that is what the converter count
+was chosen against. Four converters also give the planned rendering rate of
+one order every two cycles, so the choice stands with the corrected plan.
+Nothing is padded or cut for the count.
 
 =============== =================== ================== ==================
 converters      synthesized cells   projected placed   placed, routed

@@ -5,6 +5,9 @@
 # macro (write mask pins are tied or constant), and 8% of the cells for
 # repair buffers. Taps and endcaps are left out.
 
+# The first size estimate, against which the converter count was chosen.
+# The planned size was later corrected to about 41,000 placed instances from
+# the first routed layout.
 set target 50000
 set best ""
 foreach report $argv converters {4 2} {

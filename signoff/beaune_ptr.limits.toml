@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; this is the ceiling.
-cells = 100000
+# Planned size: about 41,000 placed instances with four converters, as
+# corrected from the first routed layout. This ceiling is twice that.
+cells = 82000
 
 [limits]
 ir_drop_pct = 2.5
@@ -117,3 +118,26 @@ max = 1.0
 [[goal]]
 figure = "bench_max_decision_cycles"
 max = 7
+
+# Outline, fixed at RTL freeze: a 1.6:1 core of 196.56 x 122.85 um at 48%
+# utilization from the first synthesis, in a 198.72 x 125.01 um die
+[[goal]]
+figure = "die_area_um2"
+min = 24830
+max = 24855
+
+[[goal]]
+figure = "die_width_um"
+min = 198.70
+max = 198.74
+
+[[goal]]
+figure = "die_height_um"
+min = 124.99
+max = 125.03
+
+[[goal]]
+figure = "core_aspect_ratio"
+value = "core_width_um / core_height_um"
+min = 1.595
+max = 1.605
