@@ -44,7 +44,7 @@ set m5_pitch 5.4
 set m6_width 0.544
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_straps_per_bump 10
+set m7_straps_per_bump 8
 set m7_strap_step 1.44
 set bump_pitch 40.0
 set vdd_bump_offset 10.0
