@@ -28,20 +28,27 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULT
 FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all ci picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
+.PHONY: all ci ci-function picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
 	check-floorplan repair route images power-sources clean
 .DELETE_ON_ERROR:
 
 all: ci-flow
 
 # Continuous integration: the bench, its coverage and mutants, the bench at
-# two converters, then the flow through placement with its checks
+# two converters, then the flow through placement with its checks. Every
+# step runs, and the count is of the steps that passed.
+CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan
 ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $$passed of $(words $(CI_STEPS)) steps passed"; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi
+
+ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) --no-print-directory bench-converters-2
-	$(MAKE) --no-print-directory ci-flow
-	@echo "passed: sign-off function checks, two converters, flow, equivalence, early sign-off, floorplan"
-	@echo "ci: 6 passed, 0 failed"
 
 # Seven-layer technology
 tech: $(TECH_DIR)/asap7_tech_7m.lef
