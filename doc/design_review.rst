@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was read against the requirements by reviewers with no part in it,
-who worked concrete cases through it. Each row below is a case that failed on
-the plan as first written, with the change now in the specification and the
-test or run that covers it. Bench runs are named by their plusargs, as the
-testbench prints them.
+who worked concrete cases through it. Each row of the first two tables is a
+case that failed on the plan as first written, with the change now in the
+specification and the test or run that covers it. The last table holds the
+findings on the first whole sign-off. Bench runs are named by their plusargs,
+as the testbench prints them.
 
 Findings on the first plan
 --------------------------
@@ -68,12 +69,12 @@ Findings on the first plan
      - The 50 ps hold on 80 to 144 macro inputs each can take about five buffers an input, which the size estimate left out.
      - serious
      - ``wmask_in`` tied high on the twelve position, credit and token macros and on the four text macros (the symbol macros need a mask, see S2), macro clock gates joined early in the tree, and the converter count chosen from a projected placed count that includes tree and hold buffers.
-     - size projection in the floorplan record, 41,245 placed in run final_1
+     - size projection in the floorplan record, 41,245 placed in run final_1 (the hold buffer count is an estimate, since the macro's hold comes from its typical view)
    * - R11
-     - The macro Liberty charges about 2.7 mW a running clock pin, sign-off adds 2 mW a macro and the block draws about 110 mW. One feed point a bump on a 40 um pitch gives about 4% of drop.
+     - The macro Liberty charges about 2.7 mW a running clock pin, sign-off adds 2 mW a macro and the block draws about 110 mW (an estimate, since the macro power rests on the typical view). One feed point a bump on a 40 um pitch gives about 4% of drop.
      - serious
      - Macro clocks gated by access, each rail with a bump within 30 um of every edge, a feed point on every M7 strap under each pad, and a grid derived from a 110 mW budget.
-     - sign-off ``ir`` in run final_1 (1.70%)
+     - sign-off ``ir`` in run final_1 (1.70%, an estimate that rests on the macro power)
    * - R12
      - The locked cell ceiling of 100,000 lets a 150,000-cell netlist pass the size check.
      - serious as raised
@@ -122,3 +123,40 @@ Cases from the second reading
      - serious
      - The block stores the configuration message's own epoch as the last epoch, and the packet carries none.
      - run ``test=hazard`` (token configuration, then an order every cycle across an epoch edge)
+
+Findings on the first whole sign-off
+------------------------------------
+
+Run final_1 rebuilt the block from a clean checkout and ran the whole
+sign-off. Each row is a fault that the run or its record brought out, with
+the change made or the reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The macro has a typical view only, yet the README, the run records and the documents gave slow- and fast-corner figures of paths into and out of the macros, the hold at the macro inputs and the macro power (2 mW assumed a macro) as plain results. The worst hold at FF, +8.3 ps, is at a macro write-data input, and the macros are 72.9 mW of the 89.5 mW.
+     - serious
+     - Every such figure is marked as an estimate in the README, the run records and the documents.
+     - the README's Targets and results; Beaune-PTR specification, Memories, Timing budget of the loop, Size and converter count and Power grid; Beaune-PTR integration notes, Ports and budgets, Power and Known limitations; rows R10 and R11 above
+   * - F2
+     - The ``ci`` target of the Makefile ended by printing a fixed line, "ci: 6 passed, 0 failed", which no step computed, so the CI log showed a count that nothing had counted.
+     - serious
+     - The line is removed, and the target prints a count that its steps produce.
+     - the CI run
+   * - F3
+     - The token refill counts epochs modulo 2^24, about 4.29 s. A session whose bucket was last written just over a whole multiple of that before its next order gets too little refill for ceil((B - T) / 2^R) epochs, so its orders can be rejected for tokens (never wrongly accepted). With burst 10, rate shift 0 and an empty bucket, an order exactly 2^24 epochs after the last accepted one is rejected where 10 tokens were due.
+     - limitation
+     - None in the RTL for this release. The interface now states the window, its width and what the host sees, with a worked example.
+     - Beaune-PTR interface, Token refill; Beaune-PTR integration notes, Known limitations
+   * - F4
+     - Hold repair inserts more than 5,000 buffers, about 13% of the placed instances (5,586 in run final_1), which cost area and power.
+     - minor
+     - None in this release. The count by stage, the pins that the buffer chains end on and where the buffers sit are recorded for later area and power recovery. About a quarter end at macro inputs and a third at scan inputs. The clock structure is not changed for it.
+     - run final_2

@@ -2,9 +2,11 @@ Beaune-PTR integration notes
 ============================
 
 Beaune-PTR is one flat hard block, ``beaune_ptr``, placed once on the chip
-between the host order queue and the TCP offload engine. These notes give
-what the chip needs to place, connect, time and power it. The port behaviour
-is in the Beaune-PTR interface document.
+between the host order queue and the TCP offload engine, with the 25G MAC's
+market data coming in from the west. The port behaviour is in the Beaune-PTR
+interface document. Figures marked (final_1) come from the first whole
+sign-off, run final_1, and are replaced by the release run's figures where it
+gives them.
 
 Placement and bumps
 -------------------
@@ -14,60 +16,260 @@ edge toward the host order queue. The block's lower-left corner must sit on
 the chip's bump grid so that, measured from that corner, the VDD bumps are
 centred at (10 + 40i, 10 + 40j) um and the VSS bumps at (30 + 40i, 30 + 40j)
 um. That is an offset of (-10, -10) um from a VDD bump centre, or (-30, -30)
-um from a VSS bump centre. The block's M7 straps stand under these bumps and
-take their current there, including the VDD bumps at y = 130 um whose pads
-hang 3 um over the north edge. The block uses no layer above M7 and holds no
-shapes on M8, M9, V7 or V8, so the chip can route over it on M8 and M9 and
-must place the bump pads' landing vias from M8 down to the block's M7 straps.
+um from a VSS bump centre. The bumps lie on a 40 um pitch for each rail with
+16 um pads.
 
-============== ================= =================================================
-edge           ports             neighbour
-============== ================= =================================================
-south          ``ord_*``, ``ack_*``, ``core_rst_n``, ``test_mode``, ``scan_en``, core scan ports  host order queue, test controller
-south-west     ``core_clk``      chip clock spine
-west           ``md_*``, ``feed_clk``, ``feed_rst_n``, feed scan ports (chains 0 to 2)  25G MAC
-north          ``tx_*``          TCP offload engine
-============== ================= =================================================
+The order, record, core reset and test ports face the host order queue and
+the test controller on the south edge, and ``core_clk`` enters at the
+south-west corner from the chip's clock spine. The feed ports, ``feed_clk``,
+``feed_rst_n`` and the feed scan ports face the 25G MAC on the west edge, and
+the egress ports face the TCP offload engine on the north edge.
 
-Clocks and resets
+The block uses no layer above M7 and holds no shapes on M8, M9, V7 or V8, so
+the chip can route over it on M8 and M9. The chip must place the bump pads'
+landing vias from M8 down to the block's M7 straps.
+
+Ports and budgets
 -----------------
 
-``core_clk`` runs at 1.0 GHz and ``feed_clk`` at 390.625 MHz, asynchronous to
-each other. The block's own tree gives ``core_clk`` about 270 ps of insertion
-delay at the slow corner, and the port budgets count from the mean clock
-arrival at the port registers, so the chip balances its spine to that
-latency, which the block's timing views carry.
+Every budget counts from the mean clock arrival at the block's port registers
+(see Clock insertion delay). An input must arrive within the chip side's time
+after the edge, and an output arrives within the block side's time, which
+leaves the chip side's time to the next edge. Hold budgets are 0 ps on both
+sides. Every data and valid input goes to a register next to its pin, and
+every output comes from a flop next to its pin. The two ready inputs drive
+the load enables of two-entry output stages directly.
+
+======================================================= ========== ===== ============= ===========================
+ports                                                   edge       clock chip side     block side
+======================================================= ========== ===== ============= ===========================
+``ord_tdata``, ``ord_tvalid``                           south      core  400 ps in     600 ps
+``ord_tready``                                          south      core  450 ps out    550 ps
+``ack_ready``                                           south      core  400 ps in     600 ps
+``ack_data``, ``ack_valid``                             south      core  450 ps out    550 ps
+``md_tdata``, ``md_tkeep``, ``md_tlast``, ``md_tvalid`` west       feed  1,100 ps in   1,460 ps
+``md_tready``                                           west       feed  1,100 ps out  1,460 ps
+``tx_tready``                                           north      core  550 ps in     450 ps
+``tx_tdata``, ``tx_tkeep``, ``tx_tlast``, ``tx_tvalid`` north      core  550 ps out    450 ps
+``core_clk``                                            south-west core  clock         see below
+``feed_clk``                                            west       feed  clock         see below
+``core_rst_n``                                          south      none  asynchronous  1.0 ns to its synchronizers
+``feed_rst_n``                                          west       none  asynchronous  1.0 ns to its synchronizers
+``test_mode``, ``scan_en``                              south      none  static        held by case analysis
+``scan_in[0..2]``, ``scan_out[0..2]``                   west       feed  2 ns in shift 8 ns in shift
+``scan_in[3..19]``, ``scan_out[3..19]``                 south      core  2 ns in shift 8 ns in shift
+======================================================= ========== ===== ============= ===========================
+
+The budgets were timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
+5 fF on every output, 10 fF on ``tx_*``. The reset pins have no port budget.
+Their paths to the first synchronizer stages are bounded at 1.0 ns, without
+clock latency, as are the crossings between the clocks.
+
+At sign-off the core clock meets setup at SS with +68.7 ps in function and
++703 ps in shift, and hold at FF with +8.3 ps (final_1). That worst hold
+endpoint is a macro write-data input (``u_cred[1]``), so the hold figure is
+an estimate.
+
+Clock insertion delay
+---------------------
+
+The chip balances its clock spine to the mean arrival at the block's port
+registers, since the port budgets count from it. Sign-off reads that mean at
+each corner, and the project's clock check reads the latest arrival at any
+register or macro clock pin with the 5% late derate and the skew without
+derates.
+
+====== ===================== ======================= ========== ===================== =======================
+corner core_clk mean at      core_clk latest arrival core_clk   feed_clk mean at      feed_clk latest arrival
+       port registers        (derated)               skew       port registers        (derated)
+====== ===================== ======================= ========== ===================== =======================
+SS     234.7 ps (final_1)    275.1 ps (final_1)      42.8 ps    140.5 ps (final_1)    153.4 ps (final_1)
+TT     182.6 ps (final_1)    210.0 ps (final_1)      36.2 ps    104.6 ps (final_1)    114.0 ps (final_1)
+FF     153.3 ps (final_1)    174.5 ps (final_1)      32.9 ps    84.6 ps (final_1)     92.3 ps (final_1)
+====== ===================== ======================= ========== ===================== =======================
+
+The port registers lie within 9.8 ps of the core mean and 2.4 ps of the feed
+mean at every corner (final_1). The Liberty views carry the tree's latency as
+clock-tree path arcs. The specification's limits on the tree are 350 ps of
+insertion delay and 80 ps of skew at the slow corner.
+
+Resets
+------
+
+Both reset pins are asynchronous and active low, and each must be low for at
+least 64 ns with both clocks running. Each pin is synchronized in every domain
+that it clears, on both edges, so every handshake output falls on its own
+clock and the logic behind it is cleared one edge later. No port takes or
+offers a transfer while the logic behind it is in reset.
+
+============== ============================================================ ============================================================
+reset alone    what the neighbours see                                      recovery
+============== ============================================================ ============================================================
+``core_rst_n`` ``ord_tready``, ``ack_valid`` and ``tx_tvalid`` low from the ``ord_tready`` within 160 core cycles of the release, once the
+               fourth core edge, ``md_tready`` from the fourth feed edge.   tables are initialized. ``md_tready`` within 16 feed cycles
+               Messages taken and not yet answered are abandoned without a  after both pins are high. The host must configure every
+               record, and an open egress packet is abandoned. Every table  entry and release every symbol again.
+               entry is closed, the sequence number restarts at 0 and the
+               feed statistics restart. The feed path drops words up to
+               and including the next ``md_tlast``.
+``feed_rst_n`` ``md_tready`` low from the fourth feed edge. The feed path   ``md_tready`` within 16 feed cycles after both pins are high.
+               drops words up to and including the next ``md_tlast``, and   The order stream never stops, and the tables keep their
+               the dropped and applied counts restart.                      values, so a symbol keeps its last price and band until the
+                                                                            feed sends it again.
+============== ============================================================ ============================================================
 
 The TCP engine's receive side must be reset with ``core_rst_n``, because a
-core reset abandons an open egress packet. Both resets must be low for at
-least 64 ns with both clocks running. After ``core_rst_n`` rises the block
-initializes its tables and raises ``ord_tready`` within 160 core cycles.
-During that time the feed FIFO can fill and ``md_tready`` can fall, so the MAC
-must honour ``md_tready``.
+core reset abandons an open egress packet. During the table initialization
+after a core reset the feed FIFO can fill and ``md_tready`` can fall, so the
+MAC must honour ``md_tready``.
 
 Test
 ----
 
-Scan has 20 chains of at most 500 flops: chains 0 to 2 on ``feed_clk`` and
-chains 3 to 19 on ``core_clk``. Shift runs at 100 MHz with ``test_mode`` and
-``scan_en`` high and both resets held high. In functional mode ``test_mode``
-and ``scan_en`` must be tied low.
+Scan is full scan with clock gating. ``test_mode`` takes the reset pins past
+their synchronizers and holds every clock gate open, and ``scan_en`` selects
+the scan input of every flop. The 20 chains hold 8,174 flops (final_1), each
+chain on one clock, so no lockup latches are needed. A chain marked as inverting
+delivers its pattern inverted at ``scan_out``.
 
-Hand-off views
---------------
+======= ============ ====== ===== ==========
+chains  clock        edge   flops inverting
+======= ============ ====== ===== ==========
+0       ``feed_clk`` west   422   no
+1       ``feed_clk`` west   421   yes
+2       ``feed_clk`` west   422   no
+3       ``core_clk`` south  406   no
+4       ``core_clk`` south  407   yes
+5       ``core_clk`` south  406   no
+6       ``core_clk`` south  408   no
+7       ``core_clk`` south  405   yes
+8       ``core_clk`` south  406   no
+9       ``core_clk`` south  407   yes
+10      ``core_clk`` south  406   no
+11      ``core_clk`` south  407   yes
+12      ``core_clk`` south  406   no
+13      ``core_clk`` south  407   yes
+14      ``core_clk`` south  406   no
+15      ``core_clk`` south  406   no
+16      ``core_clk`` south  407   yes
+17      ``core_clk`` south  406   no
+18      ``core_clk`` south  407   yes
+19      ``core_clk`` south  406   no
+======= ============ ====== ===== ==========
 
-``make views`` writes the abstract (LEF), a Liberty timing model for each of
-the slow, typical and fast corners, each written in a session of its own from
-constraints without the driving cell, the final netlist, the parasitics and
-the constraints, into ``build/beaune_ptr/views``. The GDS is
-``build/beaune_ptr/6_final.gds``. The macro cells in it are empty, as the kit
-ships no layout for them, and the chip's own merge must add the macro layout
-if its foundry flow has one.
+The lengths and polarities are from the chain trace of the stitched netlist
+(final_1), which the project's shift simulation confirmed chain by chain.
+Shift runs at 100 MHz on both clocks.
+
+======================================= ========================== ==============================
+pins                                    shift                      function
+======================================= ========================== ==============================
+``test_mode``, ``scan_en``              1                          0, tied low
+``core_rst_n``, ``feed_rst_n``          1, held inactive           from the chip's reset sequencer
+``core_clk``, ``feed_clk``              100 MHz                    1.0 GHz, 390.625 MHz
+``scan_in``                             chain data                 unused
+``scan_out``                            chain data                 last flop of the chain, ignore
+handshake outputs                       toggle with the chain data functional
+======================================= ========================== ==============================
+
+Every functional flop is on a chain, so ``ord_tready``, ``ack_valid``,
+``tx_tvalid`` and ``md_tready`` toggle during shift, and the neighbours must
+ignore them in test. The macros are clocked during shift and their contents
+are not kept, so a core reset must follow test.
 
 Power
 -----
 
-The grid is designed for 110 mW with the egress text macros at full rate,
-2 mW added for each of the 24 macros. The static drop is held within 2.5% of
-the supply on each rail inside the block. The chip must share its own drop
-budget with the block's, since the two add.
+The block draws 89.5 mW (final_1) at TT in functional mode on the activity of
+the bench's workload run, 1,200 accepted two-beat orders back to back with
+live market data and then a rejected burst. The figure is an estimate,
+because 72.9 mW (final_1) of it is the macros, which have a typical view only
+and are assumed to draw 2 mW each on top of their Liberty. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+The grid is designed for 110 mW with the text macros at full rate, an
+estimate for the same reason. The M1 and M2 rails follow the rows, M5 straps
+run north-south, and M6 straps east-west. The M7 straps run north-south in a
+group under each bump column of their net, and every M7 strap that passes
+under a pad of its net takes a feed point there, including the VDD pads at
+y = 130 um that hang 3 um over the north edge.
+
+Sign-off reads the static drop at TT (0.7 V) with ideal supplies at those feed
+points, 1.56% (11.0 mV, final_1) on VDD and 1.70% (11.9 mV, final_1) on VSS.
+These are estimates, since they rest on the macro power. The block's limit is
+2.5% of the supply a rail (17.5 mV). The chip's drop from its supplies to the
+bumps adds to the block's, so the block takes 2.5% a rail of the chip's drop
+budget for itself, and the chip's own grid must fit in the rest.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the final layout into
+``build/beaune_ptr/views``: the abstract (LEF), a Liberty timing model for
+each of the slow, typical and fast corners, the final netlist, the parasitics
+(SPEF) and the constraints. Each Liberty model is written in a session of its
+own from the functional constraints without the driving cell. The models
+leave out path exceptions given with ``-through`` or ``-to``, so they can be
+tighter than the block. The GDS is ``build/beaune_ptr/6_final.gds``. Its
+macro cells are empty, as the kit ships no layout for them, and the chip's
+merge must add the macro layout if its foundry flow has one. How each view
+was read back is in the run record of the hand-off views.
+
+Known limitations
+-----------------
+
+- Token refill window. The refill counts epochs modulo 2^24, about 4.29 s at
+  1.0 GHz. A session whose bucket was last written just over a whole multiple
+  of that before its next order gets too little refill, for
+  W = ceil((B - T) / 2^R) epochs of 256 ns after each multiple (at most
+  65,535 epochs, 16.8 ms). Its orders can then be rejected for tokens where a
+  full bucket would accept them, and none is ever wrongly accepted. The first
+  order is rejected outright when the bucket was left empty and the order
+  falls in the first epoch of the window, 256 ns wide. There is no RTL change
+  for it in this release. The Beaune-PTR interface, Token refill, gives the
+  formula, a worked example and what the host can do about it.
+- Macro model. The kit's ``fakeregfile_128x64`` has a typical Liberty view
+  only, no usable simulation model and no layout. Every slow- and fast-corner
+  figure of a path into or out of a macro, the hold at the macro inputs, the
+  macro power and the static drop are estimates. DRC and LVS take the macros
+  as their LEF pins, and the project's own model stands in for simulation.
+- Routing rules. Sign-off's router rule check stops with ``[ERROR DRT-0233]
+  V9 does not have any vias`` before it judges anything, because the
+  seven-layer technology keeps V9 and Pad once M8 and M9 are removed. The
+  flow's own router check on the final layout finds no violation, no open and
+  no short (final_1) and stands in, but the row stays open, so the block is
+  not signed off.
+
+Not checked
+-----------
+
+- Antenna rules, which the kit lacks.
+- DRC markers of the 13 rules that stock blocks also break, 33,320 markers
+  (final_1), which are not judged. The deck ran on 52 of the die's 260
+  windows (final_1).
+- The macros' own layout, DRC and LVS, since the macros have no layout. The
+  kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
+  and extracted no device.
+- Crosstalk and noise. No signal-integrity analysis was run.
+- Electromigration on signal, clock or supply wires.
+- Dynamic IR drop. Only the static drop was analysed.
+- Flat timing of the chip with the block in it, which the chip has not run.
+- Corner-specific wiring. One set of RC rules serves the slow and the fast
+  corner.
+- Fanout, which neither the Liberty nor the constraints limit.
+- Scan and test mode in the equivalence proof, which holds ``scan_en`` and
+  ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's
+  comparison of the netlist with the RTL, 104 of 28,431 compare points rest
+  on 20,000 random cycles instead of a proof (final_1).
+- Test coverage. No test patterns were generated and no fault coverage is
+  known, and the macros have no memory test.
+- Crossings beyond their structure. Sign-off's crossing check did not search
+  the shift mode and leaves Gray coding, pulse widths and data stability to
+  the bench.
+- The token refill window. No bench run reaches 2^24 epochs, the reference
+  model uses the same modulo formula, and the mutant that holds bit 17 of the
+  epoch counter at 1 survives.
+- Reset with traffic in the four-state run, which covers reset with idle
+  inputs only.
+- Two branches of the reset synchronizer, which the bench does not reach
+  (269 of 271 branches, final_1).

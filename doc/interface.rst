@@ -67,19 +67,19 @@ type message               fields
 
 A new order has this layout.
 
-=========== ======================================================
-bits        field
-=========== ======================================================
-``[7:0]``   type, 0x01
-``[8]``     side, 0 for buy and 1 for sell
-``[31:16]`` session, 0 to 255
-``[47:32]`` account, 0 to 255
-``[63:48]`` symbol, 0 to 1023
-``[79:64]`` position slot, 0 to 1023
-``[127:96]`` limit price in ticks, unsigned
+============= ==============================
+bits          field
+============= ==============================
+``[7:0]``     type, 0x01
+``[8]``       side, 0 for buy and 1 for sell
+``[31:16]``   session, 0 to 255
+``[47:32]``   account, 0 to 255
+``[63:48]``   symbol, 0 to 1023
+``[79:64]``   position slot, 0 to 1023
+``[127:96]``  limit price in ticks, unsigned
 ``[159:128]`` quantity, unsigned, never zero
 ``[191:160]`` client order ID, unsigned
-=========== ======================================================
+============= ==============================
 
 The host assigns each account and symbol pair a position slot, and the block
 takes the slot as given.
@@ -161,13 +161,59 @@ An accepted order subtracts q from the headroom that it used, the notional
 from the credit, and one token from the refilled count. A rejected order
 writes no table.
 
+Token refill
+------------
+
 The block keeps an epoch counter that advances every 256 core cycles. An
 order or token configuration taken at edge n carries the epoch
 E(n) = floor((n - n0) / 256) modulo 2^24, where n0 is the first edge after
 the core reset at which ``ord_tready`` is high. With stored tokens T, burst B,
 rate shift R and last epoch L, the refilled count is
 min(B, T + ((E(n) - L) mod 2^24) x 2^R). An accepted order stores that count
-less one and sets the last epoch to E(n).
+less one and sets the last epoch to E(n). Only an accepted order and a token
+configuration write the last epoch.
+
+The difference of epochs is taken modulo 2^24, and 2^24 epochs are 2^32 core
+cycles, about 4.29 s at 1.0 GHz. When a session's bucket was last written D
+epochs before an order and D is 2^24 or more, the bucket should be full,
+because 2^24 epochs of refill exceed any burst. The block adds only
+d x 2^R tokens, where d = D mod 2^24, so the order finds T + d x 2^R tokens
+whenever that is below B. This shortfall is a known limitation of the
+release. It lasts for the first
+
+    W = ceil((B - T) / 2^R)
+
+epochs (W x 256 ns) after every whole multiple of 2^24 epochs since the last
+write, so in time each window opens within one epoch of a whole multiple of
+about 4.29 s. W is largest with B = 65,535, T = 0 and R = 0, at 65,535 epochs
+or 16.8 ms. Outside these windows the refill is exact.
+
+Inside a window the host sees orders rejected for tokens (bit 14) that a full
+bucket would have accepted. The first order is rejected only when
+T + d x 2^R is zero, that is when T = 0 and the order falls in the first
+epoch of the window (d = 0), a window of 256 ns. With T above zero, or later
+in the window, the first order is accepted but leaves the bucket short, and a
+burst of orders from the session runs out of tokens early. The count never
+exceeds what the bucket would hold with the true elapsed time, so the window
+never lets through an order that should be rejected. A rejected order does not write the last
+epoch, so the session's next orders find the refill growing again by 2^R
+tokens an epoch.
+
+For example, session 9 has burst 10, rate shift 0 (one token an epoch) and no
+tokens left after an accepted order at epoch 5,000. It then sends nothing for
+2^24 epochs. Its next order, taken in epoch 5,000 + 2^24, carries
+E(n) = 5,000, so the refill is (5,000 - 5,000) mod 2^24 = 0 tokens and the
+order is rejected for tokens, where 10 were due. An order one epoch later
+finds one token and is accepted. Had the bucket held 3 tokens at epoch 5,000,
+an order in epoch 5,004 + 2^24 would find min(10, 3 + 4) = 7 tokens and be
+accepted, and in a burst of ten orders within that epoch the last three would
+be rejected for tokens.
+
+The host can keep an idle session out of the windows by sending it a token
+configuration with the tokens equal to the burst, later than W epochs and
+earlier than 2^24 epochs after the session's last accepted order or token
+configuration. By then the bucket is full, so the message changes only the
+last epoch.
 
 Configuration
 -------------

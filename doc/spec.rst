@@ -47,12 +47,12 @@ output therefore falls on its own clock, and the logic behind it is never in
 reset while the output is still high. The design has no asynchronous clear,
 so every functional flop is a scan flop.
 
-============== ================================================ =====================================
-reset          domains and logic cleared                        handshake outputs
-============== ================================================ =====================================
-``core_rst_n`` core logic, both sides of the FIFO, the parser   ``ord_tready``, ``ack_valid``, ``tx_tvalid``, ``md_tready``
+============== ================================================= ===========================================================
+reset          domains and logic cleared                         handshake outputs
+============== ================================================= ===========================================================
+``core_rst_n`` core logic, both sides of the FIFO, the parser    ``ord_tready``, ``ack_valid``, ``tx_tvalid``, ``md_tready``
 ``feed_rst_n`` feed pin register, both sides of the FIFO, parser ``md_tready``
-============== ================================================ =====================================
+============== ================================================= ===========================================================
 
 The minimum low time of either pin is 64 ns. It covers four edges of the
 slower feed clock (10.2 ns) for the synchronizer and the port clear, the
@@ -65,19 +65,19 @@ and ``ord_tready`` rises within 160 core cycles of the pin's release.
 Units
 -----
 
-=================== ============================================================================
-module              function
-=================== ============================================================================
-``feed_fifo``       feed pin register, 16 x 73-bit crossing FIFO with Gray pointers, drop to the next ``md_tlast`` after a reset
-``md_parser``       message framing and checks, symbol-state write requests, dropped and applied counts
-``ord_decoder``     order pin register, message decode, range checks, 32 x 32 notional in two stages
-``risk_check``      table reads, the one-cycle update loop with forwarding, decision, initialization, symbol write port
-``cfg_unit``        configuration messages into table writes on the risk pipeline, and their records
-``renderer``        render queue, CONVERTERS decimal converters, byte compaction, egress buffer and stream
+==================== ============================================================================================================
+module               function
+==================== ============================================================================================================
+``feed_fifo``        feed pin register, 16 x 73-bit crossing FIFO with Gray pointers, drop to the next ``md_tlast`` after a reset
+``md_parser``        message framing and checks, symbol-state write requests, dropped and applied counts
+``ord_decoder``      order pin register, message decode, range checks, 32 x 32 notional in two stages
+``risk_check``       table reads, the one-cycle update loop with forwarding, decision, initialization, symbol write port
+``cfg_unit``         configuration messages into table writes on the risk pipeline, and their records
+``renderer``         render queue, CONVERTERS decimal converters, byte compaction, egress buffer and stream
 ``sram_1r1w_128x64`` wrapper of the kit macro ``fakeregfile_128x64``
-``clock_gate``      wrapper of the kit's integrated clock gate
-``sync_2ff``        two-flop synchronizer, used for every crossing
-=================== ============================================================================
+``clock_gate``       wrapper of the kit's integrated clock gate
+``sync_2ff``         two-flop synchronizer, used for every crossing
+==================== ============================================================================================================
 
 The kit ships no usable model of the macro, so the project has its own,
 written from the macro's Liberty and LEF pins. A read of an address written at
@@ -165,20 +165,24 @@ every clock edge whatever its enables say, so the wrapper puts a clock gate in
 front of each macro clock, opened by the read or write enable, and an idle
 macro draws no clock power. Both clocks come from ``core_clk``.
 
-============== ============== =============== ======================== ======================
-table          instances      entries         read by                  written by
-============== ============== =============== ======================== ======================
-symbol state   ``u_sym[0..7]``  1,024 symbols   risk check               parser, configuration
-position       ``u_pos[0..7]``  1,024 slots     risk check               risk check, configuration
-credit         ``u_cred[0..1]`` 256 accounts    risk check               risk check, configuration
-token bucket   ``u_tok[0..1]``  256 sessions    risk check               risk check, configuration
-egress text    ``u_txbuf[0..3]`` 128 beats      egress stream            renderer
-============== ============== =============== ======================== ======================
+============ ================= ============= ============= =========================
+table        instances         entries       read by       written by
+============ ================= ============= ============= =========================
+symbol state ``u_sym[0..7]``   1,024 symbols risk check    parser, configuration
+position     ``u_pos[0..7]``   1,024 slots   risk check    risk check, configuration
+credit       ``u_cred[0..1]``  256 accounts  risk check    risk check, configuration
+token bucket ``u_tok[0..1]``   256 sessions  risk check    risk check, configuration
+egress text  ``u_txbuf[0..3]`` 128 beats     egress stream renderer
+============ ================= ============= ============= =========================
 
 An index selects its macro with its top bits and the address with its low
 seven bits (symbol 700 is ``u_sym[5]``, address 60). The Liberty is a typical
 view only, with 218 ps from clock to output and 50 ps setup and hold on every
-input at every corner, so timing takes 10% of derate on the macros.
+input at every corner, so timing takes 10% of derate on the macros. Every
+slow- and fast-corner figure of a path into or out of a macro, the hold at the
+macro inputs and the macro power rest on that one view and are estimates.
+Sign-off adds an assumed 2 mW for each macro to the power that the Liberty
+states.
 
 Interfaces and budgets
 ----------------------
@@ -190,19 +194,19 @@ ready would tell the source one edge late whether a beat left, so it could
 send only every other cycle. ``ack_ready`` and ``tx_tready`` drive the load
 enables of their two-entry output stages directly.
 
-============================ ======= ======= ========== =========== ==================
-ports                        clock   edge    outside    inside      notes
-============================ ======= ======= ========== =========== ==================
-``ord_tdata``, ``ord_tvalid`` core    south   400 ps in  600 ps      pin register
-``ord_tready``               core    south   450 ps out 550 ps      flop
-``ack_ready``                core    south   400 ps in  600 ps      output stage load enable
-``ack_data``, ``ack_valid``  core    south   450 ps out 550 ps      flop
-``md_*`` inputs              feed    west    1,100 ps   1,460 ps    pin register
-``md_tready``                feed    west    1,100 ps   1,460 ps    flop
-``tx_tready``                core    north   550 ps in  450 ps      output stage load enable
-``tx_*`` outputs             core    north   550 ps out 450 ps      flop
-test ports (shift)           both    south   2 ns       8 ns        feed chains on the west edge
-============================ ======= ======= ========== =========== ==================
+============================= ===== ===== ========== ======== ============================
+ports                         clock edge  outside    inside   notes
+============================= ===== ===== ========== ======== ============================
+``ord_tdata``, ``ord_tvalid`` core  south 400 ps in  600 ps   pin register
+``ord_tready``                core  south 450 ps out 550 ps   flop
+``ack_ready``                 core  south 400 ps in  600 ps   output stage load enable
+``ack_data``, ``ack_valid``   core  south 450 ps out 550 ps   flop
+``md_*`` inputs               feed  west  1,100 ps   1,460 ps pin register
+``md_tready``                 feed  west  1,100 ps   1,460 ps flop
+``tx_tready``                 core  north 550 ps in  450 ps   output stage load enable
+``tx_*`` outputs              core  north 550 ps out 450 ps   flop
+test ports (shift)            both  south 2 ns       8 ns     feed chains on the west edge
+============================= ===== ===== ========== ======== ============================
 
 Crossings between the clocks and from the reset pins are bounded at 1.0 ns by
 ``set_max_delay`` from the launching register or pin, without clock latency,
@@ -217,19 +221,41 @@ subtract, the four-way accept and its fan-out to every select and write
 enable, the forward mux) is estimated at 500 to 600 ps in LVT cells. The read
 path into D is the macro's 218 ps with the 10% derate, the 8:1 bank mux, the
 token refill and the wire, and the macro's clock joins the tree early to help
-it. Cells are mostly LVT, with SLVT only where a path needs it, at most 35% of
+it. Its slow-corner slack is an estimate, since the macro's delay comes from
+the typical view. Cells are mostly LVT, with SLVT only where a path needs it, at most 35% of
 the cells.
 
 Size and converter count
 ------------------------
 
-The first synthesis of the full RTL with four converters gave 31,860 cells,
-8,170 of them flops, and two converters about 3,200 fewer. Placement adds
-repair buffers, the clock tree adds its buffers, and hold repair at the
-macro inputs adds up to five buffers an input (the macros need 50 ps of hold
-at every corner). The projection for four converters came to about 44,700
-placed instances and for two to about 40,900, so CONVERTERS is 4. The placed
-count leaves out tap and fill cells. The run records give each routed count.
+The planned size is about 41,000 placed instances with four converters,
+counting standard cells and macros but not tap, fill and decap cells. It was
+corrected from the first routed layout, run final_1, which holds 41,245
+placed instances (41,221 cells and 24 macros). The first estimate, about
+50,000, was the error, not the design, and the design is neither padded nor
+cut to move the count. The ceiling in the specification's limits is 82,000,
+twice the planned size.
+
+CONVERTERS may be 2 or 4, and 4, the top of that range, is built. The first
+synthesis of the full RTL with four converters gave 31,860 cells, 8,170 of
+them flops, and two converters about 3,200 fewer. Placement adds repair
+buffers, the clock tree adds its buffers, and hold repair adds buffers at the
+macro inputs, because the macros need 50 ps of hold at every corner. The
+size projection allowed up to five hold buffers an input, 9,600 in all.
+
+=============== =================== ================== ==================
+converters      synthesized cells   projected placed   placed, routed
+=============== =================== ================== ==================
+4 (built)       31,997              44,566             41,245 (final_1)
+2               28,484              40,748             not built
+=============== =================== ================== ==================
+
+Hold repair in run final_1 inserted 5,586 buffers, 13.5% of the placed
+instances, 4,735 of them after the clock tree and 851 on global routes. About
+a quarter of them end at macro inputs and a third at scan inputs, and three
+quarters sit within 10 um of a macro, so the projection's allowance of 9,600
+at the macro inputs was its main error. The count at the macro inputs is an
+estimate, because the macro's hold comes from its typical view.
 
 Floorplan
 ---------
@@ -284,7 +310,7 @@ Power grid
 The M1 and M2 rails follow the rows. M5 straps run north-south (every 5.4 um,
 and every 2.16 um over the macros, down to their M4 supply rails), M6 straps
 east-west every 5.4 um for each net, and M7 straps north-south in groups of
-ten under each bump column of their net. The chip's bumps lie on a 40 um
+eight under each bump column of their net. The chip's bumps lie on a 40 um
 pitch for each rail, VDD at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i,
 30 + 40j) um from the die's lower-left corner, with 16 um pads. Every M7 strap
 of a net that passes under one of its pads takes a feed point there, also
@@ -293,10 +319,12 @@ at y = 90 and 130 um) is fed from both sides.
 
 The grid is sized for a 110 mW budget with the text macros at full rate. At
 the typical corner (0.7 V) each rail may drop 2.5%, or 17.5 mV, and the block
-draws 157 mA over 24,147 um2. The estimate by layer is 3.8 mV along the M7
-columns, 4.9 mV across the M6 straps, 0.5 mV on M5, 0.2 mV on the rails and
-about 0.5 mV in vias, about 10 mV in all. The M6 and M7 straps take at most 35%
-of those layers' tracks. The grid record derives each figure.
+draws 157 mA over 24,147 um2. The budget and the current are estimates,
+because the macro power in them (2 mW assumed for each macro) rests on the
+macro's typical view. The estimate by layer is 4.8 mV along the M7 columns,
+4.9 mV across the M6 straps, 0.5 mV on M5, 0.2 mV on the rails and about
+0.5 mV in vias, about 11 mV in all. The M6 and M7 straps take at most 35% of
+those layers' tracks. The grid record derives each figure.
 
 Scan
 ----
