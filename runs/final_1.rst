@@ -31,20 +31,29 @@ Figures
 =================================== ================================
 figure                              value
 =================================== ================================
-setup slack, func, SS / TT / FF     +68.7 / +214 / +250 ps
+setup slack, func, SS / TT / FF     +68.7 / +175.8 / +231.0 ps
 setup slack, shift, SS              +703 ps
-hold slack, func, SS / TT / FF      +28.3 / +15.3 / +8.3 ps
+hold slack, func, SS / TT / FF      +28.3 / +15.3 / +8.3 ps (FF an estimate)
 core_clk mean arrival, skew (SS)    235 ps, 17 ps (sign-off)
 core_clk insertion, skew (SS)       275 ps, 43 ps (project check, latest derated arrival)
 clock-pin slew                      22 ps
-power, of which macros              89.5 mW, 72.9 mW
-static drop                         1.70% (11.9 mV)
+power, of which macros (estimate)   89.5 mW, 72.9 mW
+static drop (estimate)              1.70% (11.9 mV)
 placed instances                    41,245 (41,221 cells and 24 macros)
 synthesized cells                   31,973 (8,174 registers)
 SLVT share                          1.03%
 M6, M7 tracks left to signals       74.1%, 65.2%
 DRC                                 0 (33,320 markers of stock-block rules not judged)
 =================================== ================================
+
+The TT and FF setup slacks in this table first read +214 and +250 ps, which
+were taken from an earlier routed run. The figures above are those of
+sign-off's report for this run.
+
+Figures marked as estimates rest on the macro's typical view. The worst hold
+at FF ends at a macro input (``u_cred[1]``), and the power and drop include
+the 2 mW assumed for each macro. The SS and FF setup slacks of paths into or out
+of a macro rest on the same view.
 
 The static drop is well inside 2.5% because the VDD pads that hang over the
 north edge now feed the strap ends under them. The earlier run without those
