@@ -28,7 +28,7 @@ LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULT
 FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: all ci ci-function picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
+.PHONY: all ci ci-function hold-buffers picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
 	check-floorplan repair route images power-sources clean
 .DELETE_ON_ERROR:
 
@@ -161,6 +161,16 @@ images: $(RESULTS)/5_1_route.odb
 picture: $(RESULTS)/6_final.odb
 	DEF=$(RESULTS)/6_final.def PICTURE=runs/$(DESIGN)_final.png TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) scripts/layout_picture.tcl > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; exit 1)
+
+# Hold buffers of each back-end stage, by the pins that their chains end on
+HOLD_STAGES := 4_2_post_cts 5_2_route 5_3_eco 6_final
+hold-buffers: $(RESULTS)/6_final.odb
+	@for stage in $(HOLD_STAGES); do \
+		LAYOUT_DEF=$(RESULTS)/$$stage.def TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+			$(OPENROAD) scripts/hold_buffers.tcl > $(RESULTS)/hold_buffers_$$stage.log 2>&1 \
+			|| { tail -5 $(RESULTS)/hold_buffers_$$stage.log; exit 1; }; \
+		grep -v -E '^\[(INFO|WARNING)' $(RESULTS)/hold_buffers_$$stage.log; \
+	done
 
 # Bump feed points for sign-off, from the outline
 power-sources:
