@@ -11,7 +11,7 @@ MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
 # Every back-end stage runs on its own share of the machine.
 $(RESULTS)/4_1_cts.odb $(RESULTS)/4_2_post_cts.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb \
-$(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef: THREADS = $(BACKEND_THREADS)
+$(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: THREADS = $(BACKEND_THREADS)
 
 # Clock tree
 cts: $(RESULTS)/4_1_cts.odb
@@ -52,31 +52,62 @@ $(RESULTS)/6_final.gds: $(call stamp,flow/gds/merge_gds.py $(RESULTS)/6_final.od
 		--allow-empty 'fakeregfile_128x64' --out $@ $(KIT_GDS) > $(RESULTS)/6_final_gds.log 2>&1 \
 		|| (tail -20 $(RESULTS)/6_final_gds.log; exit 1)
 
-# Hand-off views: abstract, netlist, parasitics and constraints, then a
-# timing model for each corner, each in a session of its own
-views: $(VIEWS)/$(DESIGN).lef $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib)
-$(VIEWS)/$(DESIGN).lef: $(call stamp,flow/views.tcl $(SDC) $(RESULTS)/6_final.odb $(FLOW_DEPS))
-	mkdir -p $(VIEWS)
-	$(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views.log 2>&1 \
-		|| (tail -30 $(VIEWS)/views.log; exit 1)
-$(VIEWS)/$(DESIGN)_%.lib: THREADS = $(BACKEND_THREADS)
-$(VIEWS)/$(DESIGN)_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SDC) $(RESULTS)/6_final.odb $(FLOW_DEPS))
-	mkdir -p $(VIEWS)
-	CORNER=$(shell echo $* | tr a-z A-Z) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 \
-		|| (tail -30 $(VIEWS)/views_$*.log; exit 1)
-
-# The clock check reads sign-off's own extraction of the layout. The open
+# Sign-off's extraction of the final layout. The clock check reads the whole
+# run's, and the timing views are written from a run of the extraction alone
+# into a folder of its own, so that they need no whole run first. The open
 # extractor with the kit's rules gave 177 ps of insertion where sign-off's
 # wires give 266 ps, because sign-off takes the kit's own, higher wire
 # resistance.
-SIGNOFF_SPEF := build/signoff/$(DESIGN)/parasitics/SS.spef
+SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_SPEF := $(SIGNOFF_PARASITICS)/SS.spef
+VIEW_EXTRACTION := build/signoff/$(DESIGN)_views
+VIEW_PARASITICS := $(VIEW_EXTRACTION)/parasitics
+VIEW_SPEFS := $(foreach corner,SS TT FF,$(VIEW_PARASITICS)/$(corner).spef)
 
-# Sign-off: the layout rebuilt to GDS and views, every mode and corner of the
-# sign-off command, then the project's own checks. Both run to the end, and
-# either failing fails the target.
+$(VIEW_SPEFS) &: $(call stamp,$(RESULTS)/6_final.def signoff/$(DESIGN).toml)
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(BACKEND_THREADS) --out $(VIEW_EXTRACTION) \
+		> $(RESULTS)/views_extraction.log 2>&1 || (tail -20 $(RESULTS)/views_extraction.log; exit 1)
+	@for spef in $(VIEW_SPEFS); do test -s $$spef || { echo "FAIL views: sign-off's extraction wrote no $$spef"; exit 1; }; done
+
+# Hand-off views. The abstract and the netlist come from the final layout.
+# The constraints of both modes, the parasitics and a timing model for each
+# corner come from sign-off's extraction. Every model is written in a
+# session of its own.
+LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef
+TIMING_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+.PHONY: layout-views timing-views
+views: layout-views timing-views
+layout-views: $(LAYOUT_VIEWS)
+timing-views: $(TIMING_VIEWS)
+
+$(VIEWS)/$(DESIGN).lef: $(call stamp,flow/views.tcl $(RESULTS)/6_final.odb $(FLOW_DEPS))
+	mkdir -p $(VIEWS)
+	VIEW=layout $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_layout.log 2>&1 \
+		|| (tail -30 $(VIEWS)/views_layout.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(call stamp,flow/views.tcl flow/corners.tcl $(MODE_SDCS) $(RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_DEPS))
+	mkdir -p $(VIEWS)
+	VIEW=constraints VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_constraints.log 2>&1 \
+		|| (tail -30 $(VIEWS)/views_constraints.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.lib: THREADS = $(BACKEND_THREADS)
+$(VIEWS)/$(DESIGN)_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SDC) $(RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_DEPS))
+	mkdir -p $(VIEWS)
+	VIEW=model CORNER=$(shell echo $* | tr a-z A-Z) VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl \
+		> $(VIEWS)/views_$*.log 2>&1 || (tail -30 $(VIEWS)/views_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
+	mkdir -p $(VIEWS)
+	cp $(VIEW_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef $@
+
+# Sign-off: the layout rebuilt to GDS and every view, every mode and corner
+# of the sign-off command, then the project's own checks, which read the
+# views back against the whole run's extraction. Each part runs to the end,
+# and any failing fails the target.
 signoff: gds views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
-	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks CLOCK_PARASITICS=$(SIGNOFF_SPEF) || failed=1; \
+	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks \
+		CLOCK_PARASITICS=$(SIGNOFF_SPEF) VIEW_PARASITICS=$(SIGNOFF_PARASITICS) || failed=1; \
 	else echo "FAIL signoff: scripts/checks.mk is missing, so the project's own checks did not run"; failed=1; fi; \
 	exit $$failed

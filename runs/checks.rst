@@ -20,6 +20,7 @@ check-clock-tree    insertion delay and skew, each mode at every corner     350 
 check-scan-chains   chains traced from ``scan_in`` to ``scan_out``          500 flops, one clock, feed chains first
 check-scan-shift    a pattern shifted through every chain in simulation     exactly the traced length
 check-four-state    control outputs after reset in a four-state simulation  never unknown
+check-views         the hand-off views read back as a chip flow reads them  see the views record
 =================== ======================================================= =========================================
 
 The layout checks read ``LAYOUT_DEF`` and ``LAYOUT_GDS``, which default to

@@ -22,6 +22,9 @@ CLOCK_PARASITICS ?= extract
 CLOCK_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
 SCAN_NETLIST ?= $(RESULTS)/3_2_stitch.v
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/synth.v
+VIEWS ?= $(RESULTS)/views
+VIEW_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+POWER_SOURCES ?= signoff/$(DESIGN).power.toml
 
 # Limits of the specification
 INSTANCE_PLAN := 41000
@@ -31,6 +34,9 @@ SIGNAL_TRACK_MIN_PCT := 65
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 MAX_CHAIN_FLOPS := 500
+
+# Largest difference between a timing model and the routed block
+VIEW_TOLERANCE_PS := 10
 
 # $(call verdict,NAME,LOG,STATUS): the report lines of LOG, then its verdict.
 # Tool notes are left out of the screen copy, and the full log stays.
@@ -43,7 +49,7 @@ grep -E '^PASS ' $(2)
 endef
 
 OWN_CHECKS := check-instances check-vt-mix check-track-share check-layers check-clock-tree \
-	check-scan-chains check-scan-shift check-four-state
+	check-scan-chains check-scan-shift check-four-state check-views
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check, on to the end, then one verdict
@@ -138,3 +144,41 @@ check-four-state: $(CHECK_DIR)/cells.v
 		echo "FAIL four-state: ended without a verdict, see $(CHECK_DIR)/four_state.log"; exit 1; fi; \
 	grep -E '^(PASS|FAIL) four-state:' $(CHECK_DIR)/four_state.log; \
 	if [ $$status -ne 0 ] || grep -q -E '^FAIL four-state:' $(CHECK_DIR)/four_state.log; then exit 1; fi
+
+# Hand-off views read back as a chip reads them: the abstract, the netlist
+# with the constraints of each mode and the parasitics, and each corner's
+# model in a small top against the routed block with sign-off's extraction.
+# Every part runs, then the summary table of the models.
+check-views: | $(CHECK_DIR)
+	@failed=0; \
+	rm -f $(CHECK_DIR)/views_block_*.tsv $(CHECK_DIR)/views_compare_*.tsv; \
+	log=$(CHECK_DIR)/views_abstract.log; \
+	$(CHECK_ENV) VIEWS=$(VIEWS) LAYOUT_DEF=$(LAYOUT_DEF) POWER_SOURCES=$(POWER_SOURCES) \
+		$(CHECK_OPENROAD) scripts/check_views_abstract.tcl > $$log 2>&1; \
+	status=$$?; ( $(call verdict,views-abstract,$$log,$$status) ) || failed=1; \
+	for corner in SS TT FF; do \
+		view=$(VIEWS)/$(DESIGN)_$$(echo $$corner | tr A-Z a-z).spef; whole=$(VIEW_PARASITICS)/$$corner.spef; \
+		if [ ! -s $$view ] || [ ! -s $$whole ]; then echo "FAIL views-parasitics $$corner: $$view or $$whole is missing"; failed=1; \
+		elif grep -v '^\*DATE ' $$view > $(CHECK_DIR)/view.spef.body && grep -v '^\*DATE ' $$whole > $(CHECK_DIR)/whole.spef.body \
+			&& cmp -s $(CHECK_DIR)/view.spef.body $(CHECK_DIR)/whole.spef.body; then \
+			echo "PASS views-parasitics $$corner: $$view equals the whole sign-off run's extraction but for its date"; \
+			rm -f $(CHECK_DIR)/view.spef.body $(CHECK_DIR)/whole.spef.body; \
+		else echo "FAIL views-parasitics $$corner: $$view differs from $$whole"; failed=1; fi; \
+	done; \
+	for mode in func shift; do \
+		log=$(CHECK_DIR)/views_netlist_$$mode.log; \
+		$(CHECK_ENV) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(CHECK_OPENROAD) scripts/check_views_netlist.tcl > $$log 2>&1; \
+		status=$$?; ( $(call verdict,views-netlist $$mode,$$log,$$status) ) || failed=1; \
+	done; \
+	for corner in SS TT FF; do \
+		for side in block model; do \
+			log=$(CHECK_DIR)/views_$${side}_$$corner.log; \
+			$(CHECK_ENV) VIEWS=$(VIEWS) VIEW_WORK=$(CHECK_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_SIDE=$$side CORNER=$$corner \
+				VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
+			status=$$?; ( $(call verdict,views-$$side $$corner,$$log,$$status) ) || { failed=1; break; }; \
+		done; \
+	done; \
+	log=$(CHECK_DIR)/views_table.log; \
+	$(CHECK_ENV) VIEW_WORK=$(CHECK_DIR) VIEW_SIDE=table $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
+	status=$$?; ( $(call verdict,views-table,$$log,$$status) ) || failed=1; \
+	exit $$failed
