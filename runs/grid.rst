@@ -98,8 +98,8 @@ hold FF, final layout           +9.3 ps             +8.2 ps
 placed instances                41,245              41,201
 =============================== =================== ====================
 
-The timing figures are the flow's own on extracted wires, not sign-off's, and
-every hold figure at FF is an estimate, because the worst hold endpoints lie
-at the macro inputs, whose hold comes from the typical view. The two layouts
+The timing figures are the flow's own on extracted wires, not sign-off's.
+Sign-off's figures of the eight-strap layout are in the record of run
+final_2. The two layouts
 differ in timing by a few picoseconds either way, as repair and routing
 follow a changed grid, and the freed M7 tracks raise no congestion.
