@@ -4,9 +4,8 @@ Beaune-PTR integration notes
 Beaune-PTR is one flat hard block, ``beaune_ptr``, placed once on the chip
 between the host order queue and the TCP offload engine, with the 25G MAC's
 market data coming in from the west. The port behaviour is in the Beaune-PTR
-interface document. Figures marked (final_1) come from the first whole
-sign-off, run final_1, and are replaced by the release run's figures where it
-gives them.
+interface document. Figures marked (final_2) come from the whole sign-off
+of run final_2, a clean build of commit 170a89b.
 
 Placement and bumps
 -------------------
@@ -65,10 +64,13 @@ The budgets were timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
 Their paths to the first synchronizer stages are bounded at 1.0 ns, without
 clock latency, as are the crossings between the clocks.
 
-At sign-off the core clock meets setup at SS with +68.7 ps in function and
-+703 ps in shift, and hold at FF with +8.3 ps (final_1). That worst hold
-endpoint is a macro write-data input (``u_cred[1]``), so the hold figure is
-an estimate.
+At sign-off the core clock meets setup at SS with +55.7 ps in function and
++703.9 ps in shift, and hold at FF with +6.8 ps (final_2). The worst hold
+path runs from ``scan_in[4]`` into the scan input of the first flop of its
+chain, and the worst setup path lies inside the order decoder, so neither
+rests on the macro view. Hold inside the chip can read a few picoseconds
+worse than in the block alone, so the chip should time the block flat with
+its netlist and parasitics before tape-out.
 
 Clock insertion delay
 ---------------------
@@ -83,14 +85,16 @@ derates.
 corner core_clk mean at      core_clk latest arrival core_clk   feed_clk mean at      feed_clk latest arrival
        port registers        (derated)               skew       port registers        (derated)
 ====== ===================== ======================= ========== ===================== =======================
-SS     234.7 ps (final_1)    275.1 ps (final_1)      42.8 ps    140.5 ps (final_1)    153.4 ps (final_1)
-TT     182.6 ps (final_1)    210.0 ps (final_1)      36.2 ps    104.6 ps (final_1)    114.0 ps (final_1)
-FF     153.3 ps (final_1)    174.5 ps (final_1)      32.9 ps    84.6 ps (final_1)     92.3 ps (final_1)
+SS     234.3 ps (final_2)    273.5 ps (final_2)      43.0 ps    140.2 ps (final_2)    153.4 ps (final_2)
+TT     182.3 ps (final_2)    208.6 ps (final_2)      36.3 ps    104.4 ps (final_2)    113.9 ps (final_2)
+FF     153.1 ps (final_2)    173.2 ps (final_2)      32.9 ps    84.4 ps (final_2)     92.0 ps (final_2)
 ====== ===================== ======================= ========== ===================== =======================
 
-The port registers lie within 9.8 ps of the core mean and 2.4 ps of the feed
-mean at every corner (final_1). The Liberty views carry the tree's latency as
-clock-tree path arcs. The specification's limits on the tree are 350 ps of
+The port registers lie within 10.2 ps of the core mean and 2.4 ps of the feed
+mean at every corner (final_2). The latest core arrivals are at macro clock
+pins, so those figures and the skew rest on the macro's typical view and are
+estimates. The Liberty views carry the tree's latency as clock-tree path
+arcs. The specification's limits on the tree are 350 ps of
 insertion delay and 80 ps of skew at the slow corner.
 
 Resets
@@ -128,7 +132,7 @@ Test
 
 Scan is full scan with clock gating. ``test_mode`` takes the reset pins past
 their synchronizers and holds every clock gate open, and ``scan_en`` selects
-the scan input of every flop. The 20 chains hold 8,174 flops (final_1), each
+the scan input of every flop. The 20 chains hold 8,174 flops (final_2), each
 chain on one clock, so no lockup latches are needed. A chain marked as inverting
 delivers its pattern inverted at ``scan_out``.
 
@@ -158,7 +162,7 @@ chains  clock        edge   flops inverting
 ======= ============ ====== ===== ==========
 
 The lengths and polarities are from the chain trace of the stitched netlist
-(final_1), which the project's shift simulation confirmed chain by chain.
+(final_2), which the project's shift simulation confirmed chain by chain.
 Shift runs at 100 MHz on both clocks.
 
 ======================================= ========================== ==============================
@@ -180,22 +184,22 @@ are not kept, so a core reset must follow test.
 Power
 -----
 
-The block draws 89.5 mW (final_1) at TT in functional mode on the activity of
+The block draws 89.5 mW (final_2) at TT in functional mode on the activity of
 the bench's workload run, 1,200 accepted two-beat orders back to back with
 live market data and then a rejected burst. The figure is an estimate,
-because 72.9 mW (final_1) of it is the macros, which have a typical view only
+because 72.9 mW (final_2) of it is the macros, which have a typical view only
 and are assumed to draw 2 mW each on top of their Liberty. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
 The grid is designed for 110 mW with the text macros at full rate, an
 estimate for the same reason. The M1 and M2 rails follow the rows, M5 straps
-run north-south, and M6 straps east-west. The M7 straps run north-south in a
-group under each bump column of their net, and every M7 strap that passes
+run north-south, and M6 straps east-west. The M7 straps run north-south in
+groups of eight under each bump column of their net, and every M7 strap that passes
 under a pad of its net takes a feed point there, including the VDD pads at
 y = 130 um that hang 3 um over the north edge.
 
 Sign-off reads the static drop at TT (0.7 V) with ideal supplies at those feed
-points, 1.56% (11.0 mV, final_1) on VDD and 1.70% (11.9 mV, final_1) on VSS.
+points, 1.71% (12.0 mV, final_2) on VDD and 1.83% (12.8 mV, final_2) on VSS.
 These are estimates, since they rest on the macro power. The block's limit is
 2.5% of the supply a rail (17.5 mV). The chip's drop from its supplies to the
 bumps adds to the block's, so the block takes 2.5% a rail of the chip's drop
@@ -205,15 +209,52 @@ Hand-off views
 --------------
 
 ``make views`` writes the hand-off views of the final layout into
-``build/beaune_ptr/views``: the abstract (LEF), a Liberty timing model for
-each of the slow, typical and fast corners, the final netlist, the parasitics
-(SPEF) and the constraints. Each Liberty model is written in a session of its
-own from the functional constraints without the driving cell. The models
-leave out path exceptions given with ``-through`` or ``-to``, so they can be
-tighter than the block. The GDS is ``build/beaune_ptr/6_final.gds``. Its
-macro cells are empty, as the kit ships no layout for them, and the chip's
-merge must add the macro layout if its foundry flow has one. How each view
-was read back is in the run record of the hand-off views.
+``build/beaune_ptr/views``, and ``make signoff`` builds them from a clean
+checkout.
+
+========================================= =====================================================
+file                                      contents
+========================================= =====================================================
+``beaune_ptr.lef``                        abstract on the seven-layer technology
+``beaune_ptr_ss.lib``, ``_tt``, ``_ff``   timing model of each corner, functional mode
+``beaune_ptr.v``                          final netlist, without fill and tap cells
+``beaune_ptr_ss.spef``, ``_tt``, ``_ff``  sign-off's extraction of each corner
+``beaune_ptr_func.sdc``, ``_shift.sdc``   the constraints of each mode, as the timer holds them
+``6_final.gds`` (one folder up)           layout, with empty macro cells
+========================================= =====================================================
+
+The abstract has the die's size, every signal pin on the edge and layer of
+its group (M5 on the south and north edges, M4 on the west), and the supply
+pins VDD and VSS as the M7 straps. Obstructions cover M1 to M7 over the whole
+die except the M7 straps, which stay open so that the chip's bump vias from
+M8 can land on them. Nothing in the abstract names M8, M9, V7 or V8.
+
+Each model is written in a session of its own from sign-off's extraction of
+its corner and from the functional constraints without the driving cell, and
+carries its corner's conditions (0.63 V and 100 C at SS, 0.77 V and 0 C at
+FF) and the clock tree's latency. The model writer leaves the derates out of
+the clock-to-output arcs and the clock tree paths and keeps them in the setup
+and hold checks, so the chip must apply the block's derates (0.95 early and
+1.05 late on cell and net delays) over the whole design, the block included.
+Without them the outputs read 12 to 27 ps optimistic at SS. The models leave
+out path exceptions given with ``-through`` or ``-to``, so they can be
+tighter than the block. The reset pins' 1.0 ns bound ignores clock latency,
+which a model can't express, so the chip must keep that bound on
+``core_rst_n`` and ``feed_rst_n`` itself. The scan shift mode has no model,
+and is timed flat with the netlist, parasitics and shift constraints.
+
+The project's own check reads the views back as a chip flow would, in
+``make signoff``. It reads the abstract on the seven-layer technology, the
+netlist with each mode's constraints (every name must match) and each
+corner's parasitics (every net that something reads must be annotated), and
+times each model in a small top with the block's port budgets outside,
+against the routed block with sign-off's extraction. On the views of run
+final_2 every port group's worst setup and hold slack and the clock
+insertion agreed within 6.5 ps at every corner. The views record gives the
+table.
+
+The GDS's macro cells are empty, as the kit ships no layout for them, and
+the chip's merge must add the macro layout if its foundry flow has one.
 
 Known limitations
 -----------------
@@ -233,20 +274,23 @@ Known limitations
   figure of a path into or out of a macro, the hold at the macro inputs, the
   macro power and the static drop are estimates. DRC and LVS take the macros
   as their LEF pins, and the project's own model stands in for simulation.
-- Routing rules. Sign-off's router rule check stops with ``[ERROR DRT-0233]
-  V9 does not have any vias`` before it judges anything, because the
-  seven-layer technology keeps V9 and Pad once M8 and M9 are removed. The
-  flow's own router check on the final layout finds no violation, no open and
-  no short (final_1) and stands in, but the row stays open, so the block is
-  not signed off.
+- Routing rules. Sign-off's router rule check starts the router with the
+  technology's top routing layer, Pad, although the limits set M7, and the
+  router stops while reading the technology with ``[ERROR DRT-0233] V9 does
+  not have any vias``, before any wire is judged. V9 and Pad stay in the
+  seven-layer technology because the specification removes only M8, M9, V7
+  and V8. The flow router's own rule check on the final layout finds no
+  violation, and its opens and shorts check no fault (final_2). Sign-off's
+  own opens, shorts and top-layer items pass. The row stays open, so the
+  block is not signed off.
 
 Not checked
 -----------
 
 - Antenna rules, which the kit lacks.
-- DRC markers of the 13 rules that stock blocks also break, 33,320 markers
-  (final_1), which are not judged. The deck ran on 52 of the die's 260
-  windows (final_1).
+- DRC markers of the 13 rules that stock blocks also break, 31,859 markers
+  (final_2), which are not judged. The deck ran on 52 of the die's 260
+  windows (final_2).
 - The macros' own layout, DRC and LVS, since the macros have no layout. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
   and extracted no device.
@@ -254,13 +298,15 @@ Not checked
 - Electromigration on signal, clock or supply wires.
 - Dynamic IR drop. Only the static drop was analysed.
 - Flat timing of the chip with the block in it, which the chip has not run.
+- Routing of a chip to the abstract. The abstract was read as a chip reads
+  it, but no chip router has connected to it.
 - Corner-specific wiring. One set of RC rules serves the slow and the fast
   corner.
 - Fanout, which neither the Liberty nor the constraints limit.
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's
   comparison of the netlist with the RTL, 104 of 28,431 compare points rest
-  on 20,000 random cycles instead of a proof (final_1).
+  on 20,000 random cycles instead of a proof (final_2).
 - Test coverage. No test patterns were generated and no fault coverage is
   known, and the macros have no memory test.
 - Crossings beyond their structure. Sign-off's crossing check did not search
@@ -272,4 +318,4 @@ Not checked
 - Reset with traffic in the four-state run, which covers reset with idle
   inputs only.
 - Two branches of the reset synchronizer, which the bench does not reach
-  (269 of 271 branches, final_1).
+  (269 of 271 branches, final_2).
