@@ -69,22 +69,22 @@ Findings on the first plan
      - The 50 ps hold on 80 to 144 macro inputs each can take about five buffers an input, which the size estimate left out.
      - serious
      - ``wmask_in`` tied high on the twelve position, credit and token macros and on the four text macros (the symbol macros need a mask, see S2), macro clock gates joined early in the tree, and the converter count chosen from a projected placed count that includes tree and hold buffers.
-     - size projection in the floorplan record, 41,245 placed in run final_1 (the hold buffer count is an estimate, since the macro's hold comes from its typical view)
+     - size projection in the floorplan record, 41,245 placed in run final_1 and 41,201 in run final_2 (the hold buffer count at the macro inputs is an estimate, since the macro's hold comes from its typical view)
    * - R11
      - The macro Liberty charges about 2.7 mW a running clock pin, sign-off adds 2 mW a macro and the block draws about 110 mW (an estimate, since the macro power rests on the typical view). One feed point a bump on a 40 um pitch gives about 4% of drop.
      - serious
      - Macro clocks gated by access, each rail with a bump within 30 um of every edge, a feed point on every M7 strap under each pad, and a grid derived from a 110 mW budget.
-     - sign-off ``ir`` in run final_1 (1.70%, an estimate that rests on the macro power)
+     - sign-off ``ir`` in runs final_1 (1.70%) and final_2 (1.83%), estimates that rest on the macro power
    * - R12
      - The locked cell ceiling of 100,000 lets a 150,000-cell netlist pass the size check.
      - serious as raised
-     - No change to the limit. It is a ceiling at twice the estimate because synthesis settings alone move the count by half. The size target is the placed count, reported by a project script and set through the converter count.
-     - placed count in the README's table, from run final_1
+     - No change to the limit as raised. It is a ceiling at twice the estimate because synthesis settings alone move the count by half. The size target is the placed count, reported by a project script and set through the converter count. The limits later set the ceiling at 82,000, twice the planned size as corrected from run final_1.
+     - placed count in the README's table, from run final_2
    * - R13
      - Token refill inside U lengthens the loop to about 990 ps by gate count, against about 925 ps.
      - minor
      - The refill is computed on the raw read data ahead of the D register, and U adds at most one epoch step to a forwarded bucket.
-     - slow-corner timing in the placement record (the U-stage token update at +74.5 ps) and sign-off ``slack`` in run final_1
+     - slow-corner timing in the placement record (the U-stage token update at +74.5 ps) and sign-off ``slack`` in runs final_1 and final_2
    * - R14
      - Every input was given 600 ps inside the block, but ``tx_tready`` has only 1,000 - 550 = 450 ps.
      - minor
