@@ -4,8 +4,9 @@ Beaune-PTR integration notes
 Beaune-PTR is one flat hard block, ``beaune_ptr``, placed once on the chip
 between the host order queue and the TCP offload engine, with the 25G MAC's
 market data coming in from the west. The port behaviour is in the Beaune-PTR
-interface document. Figures marked (final_2) come from the whole sign-off
-of run final_2, a clean build of commit 170a89b.
+interface document. Figures marked (release 1.0) come from the release run,
+a whole sign-off of a clean build of commit 0a77c19, whose figures equal
+those of run final_2.
 
 Placement and bumps
 -------------------
@@ -65,7 +66,7 @@ Their paths to the first synchronizer stages are bounded at 1.0 ns, without
 clock latency, as are the crossings between the clocks.
 
 At sign-off the core clock meets setup at SS with +55.7 ps in function and
-+703.9 ps in shift, and hold at FF with +6.8 ps (final_2). The worst hold
++703.9 ps in shift, and hold at FF with +6.8 ps (release 1.0). The worst hold
 path runs from ``scan_in[4]`` into the scan input of the first flop of its
 chain, and the worst setup path lies inside the order decoder, so neither
 rests on the macro view. Hold inside the chip can read a few picoseconds
@@ -81,18 +82,20 @@ each corner, and the project's clock check reads the latest arrival at any
 register or macro clock pin with the 5% late derate and the skew without
 derates.
 
-====== ===================== ======================= ========== ===================== =======================
-corner core_clk mean at      core_clk latest arrival core_clk   feed_clk mean at      feed_clk latest arrival
-       port registers        (derated)               skew       port registers        (derated)
-====== ===================== ======================= ========== ===================== =======================
-SS     234.3 ps (final_2)    273.5 ps (final_2)      43.0 ps    140.2 ps (final_2)    153.4 ps (final_2)
-TT     182.3 ps (final_2)    208.6 ps (final_2)      36.3 ps    104.4 ps (final_2)    113.9 ps (final_2)
-FF     153.1 ps (final_2)    173.2 ps (final_2)      32.9 ps    84.4 ps (final_2)     92.0 ps (final_2)
-====== ===================== ======================= ========== ===================== =======================
+All figures in this table are from the release run (release 1.0).
+
+====== ================ ================ ========== ================ ================
+corner core_clk mean at core_clk latest  core_clk   feed_clk mean at feed_clk latest
+       port registers   arrival, derated skew       port registers   arrival, derated
+====== ================ ================ ========== ================ ================
+SS     234.3 ps         273.5 ps         43.0 ps    140.2 ps         153.4 ps
+TT     182.3 ps         208.6 ps         36.3 ps    104.4 ps         113.9 ps
+FF     153.1 ps         173.2 ps         32.9 ps    84.4 ps          92.0 ps
+====== ================ ================ ========== ================ ================
 
 The port registers lie within 10.2 ps of the core mean and 2.4 ps of the feed
-mean at every corner (final_2). The latest core arrivals are at macro clock
-pins, so those figures and the skew rest on the macro's typical view and are
+mean at every corner (release 1.0). The latest core arrivals are at macro
+clock pins, so those figures and the skew rest on the macro's typical view and are
 estimates. The Liberty views carry the tree's latency as clock-tree path
 arcs. The specification's limits on the tree are 350 ps of
 insertion delay and 80 ps of skew at the slow corner.
@@ -132,8 +135,8 @@ Test
 
 Scan is full scan with clock gating. ``test_mode`` takes the reset pins past
 their synchronizers and holds every clock gate open, and ``scan_en`` selects
-the scan input of every flop. The 20 chains hold 8,174 flops (final_2), each
-chain on one clock, so no lockup latches are needed. A chain marked as inverting
+the scan input of every flop. The 20 chains hold 8,174 flops (release 1.0),
+each chain on one clock, so no lockup latches are needed. A chain marked as inverting
 delivers its pattern inverted at ``scan_out``.
 
 ======= ============ ====== ===== ==========
@@ -162,7 +165,7 @@ chains  clock        edge   flops inverting
 ======= ============ ====== ===== ==========
 
 The lengths and polarities are from the chain trace of the stitched netlist
-(final_2), which the project's shift simulation confirmed chain by chain.
+(release 1.0), which the project's shift simulation confirmed chain by chain.
 Shift runs at 100 MHz on both clocks.
 
 ======================================= ========================== ==============================
@@ -184,10 +187,10 @@ are not kept, so a core reset must follow test.
 Power
 -----
 
-The block draws 89.5 mW (final_2) at TT in functional mode on the activity of
-the bench's workload run, 1,200 accepted two-beat orders back to back with
+The block draws 89.5 mW (release 1.0) at TT in functional mode on the
+activity of the bench's workload run, 1,200 accepted two-beat orders back to back with
 live market data and then a rejected burst. The figure is an estimate,
-because 72.9 mW (final_2) of it is the macros, which have a typical view only
+because 72.9 mW (release 1.0) of it is the macros, which have a typical view only
 and are assumed to draw 2 mW each on top of their Liberty. The activity comes
 from a simulation without cell delays, so glitch power is left out.
 
@@ -199,7 +202,7 @@ under a pad of its net takes a feed point there, including the VDD pads at
 y = 130 um that hang 3 um over the north edge.
 
 Sign-off reads the static drop at TT (0.7 V) with ideal supplies at those feed
-points, 1.71% (12.0 mV, final_2) on VDD and 1.83% (12.8 mV, final_2) on VSS.
+points, 1.71% (12.0 mV) on VDD and 1.83% (12.8 mV) on VSS (release 1.0).
 These are estimates, since they rest on the macro power. The block's limit is
 2.5% of the supply a rail (17.5 mV). The chip's drop from its supplies to the
 bumps adds to the block's, so the block takes 2.5% a rail of the chip's drop
@@ -248,8 +251,8 @@ The project's own check reads the views back as a chip flow would, in
 netlist with each mode's constraints (every name must match) and each
 corner's parasitics (every net that something reads must be annotated), and
 times each model in a small top with the block's port budgets outside,
-against the routed block with sign-off's extraction. On the views of run
-final_2 every port group's worst setup and hold slack and the clock
+against the routed block with sign-off's extraction. On the views of the
+release run every port group's worst setup and hold slack and the clock
 insertion agreed within 6.5 ps at every corner. The views record gives the
 table.
 
@@ -280,7 +283,7 @@ Known limitations
   not have any vias``, before any wire is judged. V9 and Pad stay in the
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
-  violation, and its opens and shorts check no fault (final_2). Sign-off's
+  violation, and its opens and shorts check no fault (release 1.0). Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 
@@ -289,8 +292,8 @@ Not checked
 
 - Antenna rules, which the kit lacks.
 - DRC markers of the 13 rules that stock blocks also break, 31,859 markers
-  (final_2), which are not judged. The deck ran on 52 of the die's 260
-  windows (final_2).
+  (release 1.0), which are not judged. The deck ran on 52 of the die's 260
+  windows (release 1.0).
 - The macros' own layout, DRC and LVS, since the macros have no layout. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
   and extracted no device.
@@ -306,7 +309,7 @@ Not checked
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's
   comparison of the netlist with the RTL, 104 of 28,431 compare points rest
-  on 20,000 random cycles instead of a proof (final_2).
+  on 20,000 random cycles instead of a proof (release 1.0).
 - Test coverage. No test patterns were generated and no fault coverage is
   known, and the macros have no memory test.
 - Crossings beyond their structure. Sign-off's crossing check did not search
@@ -318,4 +321,4 @@ Not checked
 - Reset with traffic in the four-state run, which covers reset with idle
   inputs only.
 - Two branches of the reset synchronizer, which the bench does not reach
-  (269 of 271 branches, final_2).
+  (269 of 271 branches, release 1.0).

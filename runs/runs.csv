@@ -17,3 +17,4 @@ route_long_wires,final (sign-off electrical/slack/clocks),+57.4 func / +711.9 sh
 final_1,whole sign-off (OPEN: routing tool row),+68.7 func SS / +703 shift SS,0,+8.3 (FF),0,0 (33320 stock markers not judged),24147 core / 6237 cells
 grid_eight_straps,final and GDS (sign-off layout/power/ir),+46.4 func SS (flow),0,+8.2 FF (flow),0,0,24147 core / 6230 cells
 final_2,whole sign-off (OPEN: routing tool row),+55.7 func SS / +703.9 shift SS,0,+6.8 (FF),0,0 (31859 stock markers not judged),24147 core / 6230 cells
+release_1_0,whole sign-off (OPEN: routing tool row) and release bars (FAIL: routing),+55.7 func SS / +703.9 shift SS,0,+6.8 (FF),0,0 (31859 stock markers not judged),24147 core / 6230 cells

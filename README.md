@@ -10,14 +10,19 @@ parser on its own clock keeps each symbol's reference price and collar band
 current. The block runs at 1.0 GHz on ASAP7 with the metal stack cut at M7,
 as one flat level, `beaune_ptr`, with 24 SRAM macros.
 
-![Routed layout of run final_2](runs/beaune_ptr_final.png)
+![Routed layout of release 1.0](runs/beaune_ptr_final.png)
 
 ## Targets and results
 
-Figures are from run `final_2` (runs/final_2.rst), a whole sign-off of a
-clean build of commit 170a89b. Its verdict is SIGNOFF OPEN: 27 checks pass
-and one, the router's rule check, is open on a fault of the sign-off command,
-so the design is **not signed off**. The project's own checks all pass.
+This is release 1.0, built from commit 0a77c19, and the figures below come
+from its release run (runs/release_1_0.rst). `make signoff` on a clean
+checkout of that commit gave SIGNOFF OPEN: 28 checks passed, and the
+router's rule check stayed open on a fault of the sign-off command. All nine
+of the project's own checks passed. Sign-off's release bars (`signoff run
+--release`), under which nothing may be open, then gave SIGNOFF FAIL on that
+same item. The design is therefore **not signed off**. The release run's
+figures equal those of run final_2 (runs/final_2.rst), whose record compares
+them with the first whole sign-off.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
@@ -53,7 +58,8 @@ architecture accepts. The design is neither padded nor cut for the count.
 Closed: function (bench, coverage, mutants, gate-level runs), equivalence,
 crossings, timing in both modes at every corner, clocks, electrical rules,
 placement, grid, power, static drop, DRC and LVS, the outline goals, and the
-project's own checks listed in runs/final_2.rst.
+project's own checks, the hand-off views' read-back among them, listed in
+runs/release_1_0.rst.
 
 Open: the router rule check inside the sign-off command. Its script starts
 the router with the technology's top routing layer, Pad, although the limits
