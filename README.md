@@ -47,6 +47,7 @@ rests on it are estimates.
 | cycles per decision | at most 1 | 1 |
 | decision latency | at most 7 cycles | 6 |
 | DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean |
+| timing model and abstract for integration | rebuilt by make from a clean checkout | every view read back clean, models within 6.5 ps of the routed block |
 
 The planned size was first estimated at about 50,000 placed instances. The
 first routed layout (run final_1, 41,245) showed that estimate to be wrong,
