@@ -94,7 +94,7 @@ $(RESULTS)/3_1_place.odb: $(call stamp,flow/place.tcl $(RESULTS)/2_3_scan.odb $(
 		|| (tail -30 $(RESULTS)/3_1_place.log; exit 1)
 
 stitch: $(RESULTS)/3_2_stitch.odb
-$(RESULTS)/3_2_stitch.odb: $(call stamp,flow/scan_stitch.tcl $(RESULTS)/3_1_place.odb $(FLOW_DEPS))
+$(RESULTS)/3_2_stitch.odb: $(call stamp,flow/scan_stitch.tcl flow/scan.tcl $(RESULTS)/3_1_place.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/scan_stitch.tcl > $(RESULTS)/3_2_stitch.log 2>&1 \
 		|| (tail -30 $(RESULTS)/3_2_stitch.log; exit 1)
 
@@ -163,7 +163,7 @@ picture: $(RESULTS)/6_final.odb
 		$(OPENROAD) scripts/layout_picture.tcl > $(RESULTS)/picture.log 2>&1 || (tail -20 $(RESULTS)/picture.log; exit 1)
 
 # Hold buffers of each back-end stage, by the pins that their chains end on
-HOLD_STAGES := 4_2_post_cts 5_2_route 5_3_eco 6_final
+HOLD_STAGES := 4_3_post_cts 5_2_route 5_3_eco 6_final
 hold-buffers: $(RESULTS)/6_final.odb
 	@for stage in $(HOLD_STAGES); do \
 		LAYOUT_DEF=$(RESULTS)/$$stage.def TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \

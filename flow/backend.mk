@@ -7,10 +7,10 @@ KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 VIEWS := $(RESULTS)/views
 MODE_SDCS := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: cts post-cts detail-route eco finish gds views signoff
+.PHONY: cts scan-order post-cts detail-route eco finish gds views signoff
 
 # Every back-end stage runs on its own share of the machine.
-$(RESULTS)/4_1_cts.odb $(RESULTS)/4_2_post_cts.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb \
+$(RESULTS)/4_1_cts.odb $(RESULTS)/4_2_scan_order.odb $(RESULTS)/4_3_post_cts.odb $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_eco.odb \
 $(RESULTS)/6_final.odb $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc: THREADS = $(BACKEND_THREADS)
 
 # Clock tree
@@ -19,15 +19,21 @@ $(RESULTS)/4_1_cts.odb: $(call stamp,flow/cts.tcl flow/$(DESIGN)/clock.tcl $(SDC
 	$(LAYOUT_ENV) $(LAYOUT) flow/cts.tcl > $(RESULTS)/4_1_cts.log 2>&1 \
 		|| (tail -30 $(RESULTS)/4_1_cts.log; exit 1)
 
+# Scan chains stitched again in the order of the clock tree's leaves
+scan-order: $(RESULTS)/4_2_scan_order.odb
+$(RESULTS)/4_2_scan_order.odb: $(call stamp,flow/scan_order.tcl flow/scan.tcl $(RESULTS)/4_1_cts.odb $(FLOW_DEPS))
+	$(LAYOUT_ENV) $(LAYOUT) flow/scan_order.tcl > $(RESULTS)/4_2_scan_order.log 2>&1 \
+		|| (tail -30 $(RESULTS)/4_2_scan_order.log; exit 1)
+
 # Clock gates on the tree, port budgets after it, setup and hold repair
-post-cts: $(RESULTS)/4_2_post_cts.odb
-$(RESULTS)/4_2_post_cts.odb: $(call stamp,flow/post_cts.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/4_1_cts.odb $(FLOW_DEPS))
-	$(LAYOUT_ENV) $(LAYOUT) flow/post_cts.tcl > $(RESULTS)/4_2_post_cts.log 2>&1 \
-		|| (tail -30 $(RESULTS)/4_2_post_cts.log; exit 1)
+post-cts: $(RESULTS)/4_3_post_cts.odb
+$(RESULTS)/4_3_post_cts.odb: $(call stamp,flow/post_cts.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/4_2_scan_order.odb $(FLOW_DEPS))
+	$(LAYOUT_ENV) $(LAYOUT) flow/post_cts.tcl > $(RESULTS)/4_3_post_cts.log 2>&1 \
+		|| (tail -30 $(RESULTS)/4_3_post_cts.log; exit 1)
 
 # Global route, then detailed route once it has no overflow and timing is near
 detail-route: $(RESULTS)/5_2_route.odb
-$(RESULTS)/5_2_route.odb: $(call stamp,flow/detail_route.tcl flow/corners.tcl $(MODE_SDCS) $(RESULTS)/4_2_post_cts.odb $(FLOW_DEPS))
+$(RESULTS)/5_2_route.odb: $(call stamp,flow/detail_route.tcl flow/corners.tcl $(MODE_SDCS) $(RESULTS)/4_3_post_cts.odb $(FLOW_DEPS))
 	$(LAYOUT_ENV) $(LAYOUT) flow/detail_route.tcl > $(RESULTS)/5_2_route.log 2>&1 \
 		|| (tail -30 $(RESULTS)/5_2_route.log; exit 1)
 

@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
-load_stage 4_2_post_cts
+load_stage 4_3_post_cts
 set ::clock_tree_built 1
 define_mode_scenes {SS FF}
 set_wire_rc -clock -layer M5
@@ -51,7 +51,7 @@ global_route -congestion_iterations 100 -congestion_report_file $results/5_2_con
 estimate_parasitics -global_routing
 report_timing_summary $results/5_1_global
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 detailed_placement
 global_connect
 check_placement

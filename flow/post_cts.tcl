@@ -5,7 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/$design/clock.tcl
-load_stage 4_1_cts
+load_stage 4_2_scan_order
 read_constraints
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
@@ -28,7 +28,7 @@ set ::clock_tree_built 1
 define_mode_scenes {SS FF}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_timing_summary $results/4_1_cts
+report_timing_summary $results/4_2_scan_order
 
 # Long wires
 # Sign-off extracts with the kit's wire resistance, under which a small
@@ -43,7 +43,7 @@ repair_design -max_wire_length $max_wire_length
 set setup_margin 10
 set hold_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 check_placement
@@ -52,6 +52,6 @@ estimate_parasitics -placement
 check_clock_tree {core_clk feed_clk}
 check_constrained
 check_supplies
-report_timing_summary $results/4_2_post_cts
-save_stage 4_2_post_cts
-write_def $results/4_2_post_cts.def
+report_timing_summary $results/4_3_post_cts
+save_stage 4_3_post_cts
+write_def $results/4_3_post_cts.def

@@ -47,6 +47,19 @@ proc save_stage {name} {
     write_db $results/$name.odb
 }
 
+# Hold repair
+# The kit's delay cells (HB1xp67 to HB4xp67) fall under the bar on tiny cells
+# for every other use, but a hold path wants delay, not drive: one HB4xp67
+# gives about 30 ps at the fast corner, where the buffer that repair takes
+# otherwise gives about 11 ps. They are allowed for hold repair alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+proc repair_hold {margin} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
+
 proc read_constraints {} {
     global sdc_file tech_dir
     read_sdc_strict $sdc_file

@@ -2,10 +2,12 @@
 # core_clk enters at the south-west corner. A root buffer by the pin drives a
 # trunk on M6 and M7 to a centre buffer at the centre of the register mass,
 # whose H-tree splits the registers into leaf clusters, and the tree builder
-# makes the leaf trees below them. The clock gates, the macros' among them,
-# stay off the clock during the build and then join the trunk through a
-# branch of their own, timed so that the macro pins come a little ahead of
-# the registers. feed_clk gets a root buffer by its west-edge pin and a
+# makes the leaf trees below them. The macros' clock gates hang on a branch
+# of their own from the trunk: a macro root buffer at their centre, with a
+# tree that the builder makes below it, sized after the build so that the
+# macro pins come ahead of the registers. The render queue's clock gates stay
+# off the clock during the build and then join the trunk through a gate
+# centre buffer. feed_clk gets a root buffer by its west-edge pin and a
 # small tree.
 
 set root_buffer BUFx24_ASAP7_75t_L
@@ -13,6 +15,17 @@ set centre_buffer BUFx24_ASAP7_75t_L
 set htree_buffer BUFx16f_ASAP7_75t_L
 set branch_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set gate_cell ICGx4_ASAP7_75t_R
+# The macro branch is built in the super-low Vt, so that the macro pins can
+# come well ahead of the registers. A macro's gate drives its macro's 25 fF
+# clock pin, which the gate of the register trees took 80 ps to do at the
+# slow corner.
+set macro_gate_cell ICGx4_ASAP7_75t_SL
+set macro_root_buffer BUFx24_ASAP7_75t_SL
+set macro_arm_buffer BUFx12f_ASAP7_75t_SL
+set macro_arm_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The macro gates are split three times, in rows and columns, into eight
+# groups of six, each on an arm buffer.
+set macro_arm_levels 3
 set leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set htree_levels 1
 set trunk_layers M6-M7
@@ -22,13 +35,22 @@ set trunk_layers M6-M7
 set trunk_width 0.16
 set tree_max_skew 40
 
+# The registers that take an input port's data straight from the port come
+# this much ahead of the other registers' mean at the slow corner. Their
+# ports' minimum input delay is 0 from that mean, so each such input needed
+# about 30 ps of hold buffers at the fast corner. The constraints keep port
+# registers within 30 ps of the mean.
+set port_advance 20
+
 # Limits at the slow corner, pin to every register and macro clock pin
 set max_insertion 350
 set max_skew 80
 
-# The macro clock pins come this much ahead of the registers' mean, so that
-# hold into the macros (50 ps at every corner) needs few buffers.
-set macro_advance 20
+# The macro clock pins come this much ahead of the registers' mean at the
+# slow corner, so that hold into the macros (50 ps at every corner) needs few
+# buffers. Setup into the macros had 247 ps to spare at the slow corner in
+# release 1.0, and paths out of them gain what the macros are advanced.
+set macro_advance 45
 
 proc clock_net_of_port {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
@@ -68,6 +90,27 @@ proc register_sinks {net} {
         lappend sinks [list $iterm $x $y]
     }
     return $sinks
+}
+
+# Whether a flop's data comes straight from an input port, through buffers
+# and inverters only (the resets are not data)
+proc fed_by_input_port {inst} {
+    set iterm [$inst findITerm D]
+    if {$iterm eq "NULL"} { return 0 }
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 0 }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] ni {core_rst_n feed_rst_n}}] }
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+        set iterm [$driver findITerm A]
+    }
+    return 0
 }
 
 proc sinks_centre {sinks} {
@@ -166,7 +209,9 @@ proc build_core_clock {} {
     # 25 fF, which the gate of the RTL takes about 190 ps to drive at the
     # slow corner, and a gated register tree is then no deeper than a leaf tree.
     set gate_master [[ord::get_db] findMaster $::gate_cell]
-    foreach inst [concat $::register_gates $::macro_gates] { $inst swapMaster $gate_master }
+    foreach inst $::register_gates { $inst swapMaster $gate_master }
+    set gate_master [[ord::get_db] findMaster $::macro_gate_cell]
+    foreach inst $::macro_gates { $inst swapMaster $gate_master }
 
     set sinks [register_sinks $clock_net]
     lassign [sinks_centre $sinks] centre_x centre_y
@@ -179,16 +224,44 @@ proc build_core_clock {} {
 
     foreach sink $sinks { [lindex $sink 0] disconnect }
     set taps [build_htree clock_htree $sinks [[$centre findITerm Y] getNet] $centre_x $centre_y $::htree_levels]
-    puts "clock: [llength $taps] leaf taps for [llength $sinks] registers; [llength $::register_gates] register and [llength $::macro_gates] macro clock gates wait"
+    puts "clock: [llength $taps] leaf taps for [llength $sinks] registers; [llength $::register_gates] register clock gates wait"
 
-    # The gates stay off the clock until the tree stands: on the pin net they
-    # would slow its edge and upset the builder's timing.
-    foreach inst [concat $::register_gates $::macro_gates] { [$inst findITerm CLK] disconnect }
+    # The register gates stay off the clock until the tree stands: on the pin
+    # net they would slow its edge and upset the builder's timing.
+    foreach inst $::register_gates { [$inst findITerm CLK] disconnect }
 
-    # Trunk rule and layers
+    # Macro branch: a root buffer on the trunk at the centre of the macro
+    # gates drives an arm buffer at the centre of each group of them
+    set macro_sinks {}
+    foreach inst $::macro_gates {
+        set iterm [$inst findITerm CLK]
+        lassign [centre_of $iterm] x y
+        lappend macro_sinks [list $iterm $x $y]
+        $iterm disconnect
+    }
+    lassign [sinks_centre $macro_sinks] root_x root_y
+    set macro_root [add_clock_buffer clock_macro_root $::macro_root_buffer $root_x $root_y $trunk]
+    set root_net [[$macro_root findITerm Y] getNet]
+    set groups [list $macro_sinks]
+    for {set level 0} {$level < $::macro_arm_levels} {incr level} {
+        set groups [concat {*}[lmap group $groups { split_sinks $group [expr {$level % 2 ? "x" : "y"}] }]]
+    }
+    set arm 0
+    foreach group $groups {
+        lassign [sinks_centre $group] arm_x arm_y
+        set buffer [add_clock_buffer clock_macro_arm_$arm $::macro_arm_buffer $arm_x $arm_y $root_net]
+        foreach sink $group { [lindex $sink 0] connect [[$buffer findITerm Y] getNet] }
+        incr arm
+    }
+    puts "clock: [llength $::macro_gates] macro clock gates on $arm arms below clock_macro_root"
+
+    # Trunk rule and layers, also for the macro root's net, which spans the
+    # macro rows
     create_ndr -name clock_trunk -width [list M6:M7 $::trunk_width] -spacing {M6:M7 *2}
-    assign_ndr -ndr clock_trunk -net [$trunk getName]
-    restrict_net_layers $::trunk_layers [get_nets [$trunk getName]]
+    foreach net [list $trunk $root_net] {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        restrict_net_layers $::trunk_layers [get_nets [$net getName]]
+    }
     return [concat $taps $gated]
 }
 
@@ -233,14 +306,14 @@ proc find_waiting_gates {} {
     set ::macro_gates {}
     set ::register_gates {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![is_clock_gate $inst] || [[$inst findITerm CLK] getNet] ne "NULL"} continue
+        if {![is_clock_gate $inst]} continue
         if {[is_macro_gate $inst]} {
             lappend ::macro_gates $inst
-        } else {
+        } elseif {[[$inst findITerm CLK] getNet] eq "NULL"} {
             lappend ::register_gates $inst
         }
     }
-    puts "clock: [llength $::register_gates] register and [llength $::macro_gates] macro clock gates to join"
+    puts "clock: [llength $::register_gates] register clock gates to join, [llength $::macro_gates] macro clock gates on their branch"
 }
 
 # Leaf taps in step: each H-tree buffer above a leaf tree takes the size that
@@ -282,13 +355,25 @@ proc balance_taps {{aim ""}} {
     size_for_aim $taps $aim
 }
 
+# Clock pins of the registers that take an input port's data
+proc port_register_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [fed_by_input_port $inst]} {
+            lappend pins [get_pins [$inst getName]/CLK]
+        }
+    }
+    return $pins
+}
+
 # Each buffer takes the size, of branch_buffers, that brings the median
 # arrival at its pins nearest the aim.
-proc size_for_aim {buffers_and_pins aim} {
+proc size_for_aim {buffers_and_pins aim {cells ""}} {
+    if {$cells eq ""} { set cells $::branch_buffers }
     foreach {inst pins} $buffers_and_pins {
         set best_cell [[$inst getMaster] getName]
         set best_gap 1e9
-        foreach cell $::branch_buffers {
+        foreach cell $cells {
             $inst swapMaster [[ord::get_db] findMaster $cell]
             estimate_parasitics -placement
             set gap [expr {abs([median_arrival $pins] - $aim)}]
@@ -313,14 +398,13 @@ proc macro_pins_behind {gates} {
     return $pins
 }
 
-# The clock gates join the finished tree through a branch of their own: a
-# gate centre buffer beside the H-tree's centre buffer, on the same trunk,
-# drives the register gates directly and an arm buffer in each quarter of
-# the macro gates. The gate centre takes the size that brings the gated
-# registers to the direct registers' mean, and each arm the size that brings
-# its macro pins macro_advance ahead of that mean. This runs in a fresh session
-# on the saved tree, because the estimates of the tree builder's own session
-# come out up to 30 ps earlier.
+# The register clock gates join the finished tree through a gate centre
+# buffer beside the H-tree's centre buffer, on the same trunk, which takes
+# the size that brings the gated registers to the direct registers' mean.
+# Each macro arm takes the size that brings its macro pins macro_advance
+# ahead of that mean. This runs in a fresh session on the saved tree,
+# because the estimates of the tree builder's own session come out up to
+# 30 ps earlier.
 proc join_clock_gates {} {
     set block [ord::get_db_block]
     set mean [mean_arrival [all_registers -clock_pins -clock core_clk]]
@@ -330,39 +414,25 @@ proc join_clock_gates {} {
     set trunk [[$centre findITerm A] getNet]
     set gate_centre [add_clock_buffer clock_gate_centre $::centre_buffer $centre_x $centre_y $trunk]
     set gate_net [[$gate_centre findITerm Y] getNet]
-
     foreach gate $::register_gates { [$gate findITerm CLK] connect $gate_net }
-
-    set quarters {}
-    foreach gate $::macro_gates {
-        lassign [centre_of [$gate findITerm CLK]] x y
-        dict lappend quarters [expr {($x >= $centre_x) * 2 + ($y >= $centre_y)}] $gate
-    }
-    set arms {}
-    dict for {quarter gates} [lsort -stride 2 -index 0 $quarters] {
-        set sum_x 0
-        set sum_y 0
-        foreach gate $gates {
-            lassign [centre_of [$gate findITerm CLK]] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set count [llength $gates]
-        set arm [add_clock_buffer clock_macro_arm_$quarter $::htree_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate_net]
-        foreach gate $gates { [$gate findITerm CLK] connect [[$arm findITerm Y] getNet] }
-        lappend arms $arm $gates
-    }
     detailed_placement
     estimate_parasitics -placement
 
     set gated_pins {}
     foreach gate $::register_gates { lappend gated_pins {*}[gated_register_pins $gate] }
     size_for_aim [list $gate_centre $gated_pins] $mean
-    set arm_pins {}
-    foreach {arm gates} $arms { lappend arm_pins $arm [macro_pins_behind $gates] }
-    size_for_aim $arm_pins [expr {$mean - $::macro_advance}]
-    puts [format "clock: register mean %.1f ps; %d register and %d macro clock gates joined" $mean \
-        [llength $::register_gates] [llength $::macro_gates]]
+    set arms {}
+    foreach inst [$block getInsts] {
+        if {![string match clock_macro_arm_* [$inst getName]]} continue
+        set gates {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { lappend gates [$iterm getInst] }
+        }
+        lappend arms $inst [macro_pins_behind $gates]
+    }
+    size_for_aim $arms [expr {$mean - $::macro_advance}] $::macro_arm_buffers
+    puts [format "clock: register mean %.1f ps; %d register clock gates joined, macro pins aimed %.0f ps ahead" $mean \
+        [llength $::register_gates] $::macro_advance]
 }
 
 # Clock pins of the macros that a clock reaches
