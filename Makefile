@@ -109,6 +109,7 @@ REFERENCE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.
 	OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))) \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(LIB_DIR)/fakeregfile_128x64.lib
+EQ_LAYOUT_NETLIST = $(RESULTS)/3_2_stitch_functional.v
 equivalence: $(RESULTS)/3_2_stitch.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synthesis/inputs $(EQ_DIR)/layout/inputs
 	$(call REFERENCE,$(EQ_DIR)/synthesis/inputs/reference.v,$(EQ_DIR)/reference.findings) $(RTL_FILES) \
@@ -119,13 +120,20 @@ equivalence: $(RESULTS)/3_2_stitch.odb
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synthesis/inputs/stages
 	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/functional_netlist.tcl > $(EQ_DIR)/functional.log 2>&1
 	cp $(RESULTS)/synth_functional.v $(EQ_DIR)/layout/inputs/synth_functional.v
-	cp $(RESULTS)/3_2_stitch_functional.v $(EQ_DIR)/layout/inputs/netlist.v
+	cp $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout/inputs/netlist.v
 	for step in synthesis layout; do \
 		job=tools/equivalence.yaml; [ $$step = layout ] && job=tools/equivalence_layout.yaml; \
 		sed -e 's|@LIBS@|$(foreach lib,$(REFERENCE_LIBS),"$(lib)",)|; s|,\]|]|' $$job > $(EQ_DIR)/$$step/job.yaml; \
 		(cd -P $(EQ_DIR)/$$step && $(EQUIVALENCE) job.yaml > equivalence.log 2>&1) || { tail -20 $(EQ_DIR)/$$step/equivalence.log; exit 1; }; \
 		tail -1 $(EQ_DIR)/$$step/equivalence.log; \
 	done
+
+# The same check on the final netlist, whose chains were stitched again in
+# clock-tree order and which holds the tree and the repair cells
+.PHONY: equivalence-final
+equivalence-final: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory equivalence EQ_LAYOUT_NETLIST=$(RESULTS)/6_final_functional.v \
+		EQ_DIR=$(abspath $(RESULTS))/equivalence_final
 
 # Sign-off's early checks on the placed and stitched layout
 early: $(RESULTS)/3_2_stitch.odb

@@ -67,7 +67,13 @@ close $figures
 
 save_stage 6_final
 write_def $results/6_final.def
-write_verilog -remove_cells {FILLER*} $results/6_final.v
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final.v
+
+# Functional copy for the equivalence check, without the scan outputs
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog -remove_cells {FILLER* TAPCELL*} $results/6_final_functional.v
 if {$route_violations || $antenna_violations || $wiring_faults} {
     error "final layout: $route_violations route violations, $antenna_violations antenna violations, $wiring_faults wiring faults"
 }

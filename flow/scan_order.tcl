@@ -56,6 +56,26 @@ proc next_in_chain {net} {
     return [lindex $found 0]
 }
 
+# The pin where a chain's last flop joins the way to its scan output port:
+# up from the port through buffers and inverters as long as each net on the
+# way feeds nothing else, so that no functional load moves with it
+proc scan_output_entry {port} {
+    set entry [[ord::get_db_block] findBTerm $port]
+    set net [$entry getNet]
+    while 1 {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        incr loads [llength [$net getBTerms]]
+        if {$loads != 1 || $driver eq "" || ![is_buffer_or_inverter $driver]} break
+        set entry [$driver findITerm A]
+        set net [$entry getNet]
+    }
+    return $entry
+}
+
 # The chains as stitched: the flops of each, and its clock from its index
 set chain_count [llength [get_ports {scan_in[*]}]]
 set chain_input [dict create]
@@ -71,7 +91,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         if {![llength $flops]} { dict set chain_input $index $hung }
         if {$kind eq "port"} {
             if {$target ne "scan_out\[$index\]"} { error "scan order: chain $index reaches $target" }
-            dict set chain_output $index $way
+            dict set chain_output $index [scan_output_entry $target]
             break
         }
         if {[dict exists $domain $target]} { error "scan order: [$target getName] is on two chains" }

@@ -20,7 +20,9 @@ LAYOUT_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_GDS ?= $(RESULTS)/6_final.gds
 CLOCK_PARASITICS ?= extract
 CLOCK_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
-SCAN_NETLIST ?= $(RESULTS)/3_2_stitch.v
+# The chains are stitched again in clock-tree order after the tree, so the
+# scan checks read the final netlist.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
 FOUR_STATE_NETLIST ?= $(SYNTH_DIR)/synth.v
 VIEWS ?= $(RESULTS)/views
 VIEW_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
@@ -49,7 +51,7 @@ grep -E '^PASS ' $(2)
 endef
 
 OWN_CHECKS := check-instances check-vt-mix check-track-share check-layers check-clock-tree \
-	check-scan-chains check-scan-shift check-four-state check-views
+	check-scan-chains check-scan-shift check-four-state check-views check-equivalence
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Every check, on to the end, then one verdict
@@ -182,3 +184,13 @@ check-views: | $(CHECK_DIR)
 	$(CHECK_ENV) VIEW_WORK=$(CHECK_DIR) VIEW_SIDE=table $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
 	status=$$?; ( $(call verdict,views-table,$$log,$$status) ) || failed=1; \
 	exit $$failed
+
+# Equivalence of the final netlist with the RTL, scan held off: the chains
+# were stitched again after the tree, and the tree, the repair cells and the
+# hold cells stand in it. The check is the build's own equivalence step,
+# pointed at the final netlist.
+check-equivalence: | $(CHECK_DIR)
+	@$(MAKE) --no-print-directory -f Makefile equivalence-final > $(CHECK_DIR)/equivalence.log 2>&1; \
+	status=$$?; tail -2 $(CHECK_DIR)/equivalence.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL equivalence: the final netlist was not proved equal to the RTL, see $(CHECK_DIR)/equivalence.log"; exit 1; fi; \
+	echo "PASS equivalence: RTL to synthesis and synthesis to the final netlist, scan held off"
