@@ -35,13 +35,6 @@ set trunk_layers M6-M7
 set trunk_width 0.16
 set tree_max_skew 40
 
-# The registers that take an input port's data straight from the port come
-# this much ahead of the other registers' mean at the slow corner. Their
-# ports' minimum input delay is 0 from that mean, so each such input needed
-# about 30 ps of hold buffers at the fast corner. The constraints keep port
-# registers within 30 ps of the mean.
-set port_advance 20
-
 # Limits at the slow corner, pin to every register and macro clock pin
 set max_insertion 350
 set max_skew 80
@@ -90,27 +83,6 @@ proc register_sinks {net} {
         lappend sinks [list $iterm $x $y]
     }
     return $sinks
-}
-
-# Whether a flop's data comes straight from an input port, through buffers
-# and inverters only (the resets are not data)
-proc fed_by_input_port {inst} {
-    set iterm [$inst findITerm D]
-    if {$iterm eq "NULL"} { return 0 }
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return 0 }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [expr {[$bterm getName] ni {core_rst_n feed_rst_n}}] }
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
-        set iterm [$driver findITerm A]
-    }
-    return 0
 }
 
 proc sinks_centre {sinks} {
@@ -353,17 +325,6 @@ proc balance_taps {{aim ""}} {
         set aim [lindex $medians [expr {[llength $medians] / 2}]]
     }
     size_for_aim $taps $aim
-}
-
-# Clock pins of the registers that take an input port's data
-proc port_register_clock_pins {} {
-    set pins {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isSequential] && [$inst findITerm CLK] ne "NULL" && [fed_by_input_port $inst]} {
-            lappend pins [get_pins [$inst getName]/CLK]
-        }
-    }
-    return $pins
 }
 
 # Each buffer takes the size, of branch_buffers, that brings the median
