@@ -295,14 +295,25 @@ Clock tree
 ``core_clk`` enters at the south-west corner. A root buffer by the pin drives
 a trunk on M6 and M7 under a double-width, double-spacing rule to a centre
 buffer at the centre of the register mass, and four tap buffers of an H-tree
-level drive the leaf trees. The 56 clock gates (48 in front of the macro
-clocks, 8 in the render queue) are off the clock while the tree is built. They
-then join it through a branch of their own from the centre buffer, sized so
-that the macro clock pins arrive with the registers. This keeps the macros'
-50 ps hold from taking many buffers and keeps the gates' loads off the
-register tree. ``feed_clk`` has its own small tree from the west edge. The
-limits are 350 ps of insertion delay and 80 ps of skew at the slow corner,
-from the pin to every register and macro clock pin.
+level drive the leaf trees. The tree builder makes the leaf trees, and the
+taps are then sized so that their registers arrive together.
+
+The 48 clock gates in front of the macro clocks hang on a branch of their own.
+A root buffer on the trunk at the centre of the gates drives eight arm
+buffers, one for each group of six gates, and each gate sits by its macro's
+clock pin. The branch is built in the super-low Vt (the gates are
+``ICGx4_ASAP7_75t_SL``), and each arm is sized so that its macro pins arrive
+45 ps ahead of the registers' mean at the slow corner. The macros need 50 ps
+of hold on every input at every corner, and with the macro pins ahead most of
+that comes from the clock instead of from hold cells. Setup into the macros
+had 247 ps to spare at the slow corner before the advance, and paths out of
+the macros gain what it gives. The eight render queue gates stay off the
+clock while the tree is built and then join the trunk through a gate centre
+buffer, sized so that their registers arrive with the others.
+
+``feed_clk`` has its own small tree from the west edge. The limits are 350 ps
+of insertion delay and 80 ps of skew at the slow corner, from the pin to every
+register and macro clock pin. The macro advance counts in that skew.
 
 Power grid
 ----------
@@ -330,11 +341,25 @@ Scan
 ----
 
 Flops are mapped to the kit's plain flop with a scan twin and swapped after
-the floorplan. Chains are stitched by location after global placement, at
-most 500 flops each, one clock a chain. With 6,905 core and 1,265 feed flops
-there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on the west
-edge, and chains 3 to 19 on ``core_clk`` on the south edge. No chain ends on
-the first stage of a synchronizer. ``scan_en`` gets its own buffer tree.
+the floorplan. Chains are first stitched by location after global placement,
+at most 500 flops each, one clock a chain. With 6,905 core and 1,265 feed
+flops there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on
+the west edge, and chains 3 to 19 on ``core_clk`` on the south edge. No chain
+ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer
+tree.
+
+Once the clock tree stands, every chain is stitched again from the same flops
+in the order of the tree. A hop between two flops of one leaf needs no hold
+cell, because both see the same clock edge, while a hop between two taps of
+the H-tree sees the whole tree's on-chip variation. Each chain therefore keeps
+to one tap of the H-tree (four core chains a tap, five for one of them, with
+the render queue's gated leaves joining the tap nearest them), and within it
+runs leaf by leaf, leaving a branch of the tree only when that branch's leaves
+are done. A tap's leaves are cut into strips across the port edge, and a chain
+runs out along one half of its strip and back along the other, so that its
+first and last flops lie at the end of the strip nearest the ports. The
+first-stage rule and the 500-flop limit hold as before, and scan shift runs at
+100 MHz, where a hop between taps costs no setup.
 
 RTL freeze
 ----------
