@@ -76,11 +76,12 @@ $(VIEW_SPEFS) &: $(call stamp,$(RESULTS)/6_final.def signoff/$(DESIGN).toml)
 	@for spef in $(VIEW_SPEFS); do test -s $$spef || { echo "FAIL views: sign-off's extraction wrote no $$spef"; exit 1; }; done
 
 # Hand-off views. The abstract and the netlist come from the final layout.
-# The constraints of both modes, the parasitics and a timing model for each
-# corner come from sign-off's extraction. Every model is written in a
-# session of its own.
+# The constraints of both modes, the parasitics and a timing model of each
+# mode at each corner come from sign-off's extraction. Every model is
+# written in a session of its own.
 LAYOUT_VIEWS := $(VIEWS)/$(DESIGN).lef
-TIMING_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
+TIMING_VIEWS := $(VIEWS)/$(DESIGN)_func.sdc $(foreach corner,ss tt ff,$(VIEWS)/$(DESIGN)_$(corner).lib \
+	$(VIEWS)/$(DESIGN)_shift_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef)
 .PHONY: layout-views timing-views
 views: layout-views timing-views
 layout-views: $(LAYOUT_VIEWS)
@@ -96,11 +97,19 @@ $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(call stamp,flow/vi
 	VIEW=constraints VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl > $(VIEWS)/views_constraints.log 2>&1 \
 		|| (tail -30 $(VIEWS)/views_constraints.log; exit 1)
 
-$(VIEWS)/$(DESIGN)_%.lib: THREADS = $(BACKEND_THREADS)
+# Functional and shift models. Make takes the rule with the shorter stem, so
+# beaune_ptr_shift_ss.lib is written by the second rule and not read as a
+# functional model of a corner shift_ss.
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_shift_%.lib: THREADS = $(BACKEND_THREADS)
 $(VIEWS)/$(DESIGN)_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SDC) $(RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_DEPS))
 	mkdir -p $(VIEWS)
-	VIEW=model CORNER=$(shell echo $* | tr a-z A-Z) VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl \
+	VIEW=model MODE=func CORNER=$(shell echo $* | tr a-z A-Z) VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl \
 		> $(VIEWS)/views_$*.log 2>&1 || (tail -30 $(VIEWS)/views_$*.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(call stamp,flow/views.tcl flow/corners.tcl $(SHIFT_SDC) $(RESULTS)/6_final.odb $(VIEW_SPEFS) $(FLOW_DEPS))
+	mkdir -p $(VIEWS)
+	VIEW=model MODE=shift CORNER=$(shell echo $* | tr a-z A-Z) VIEW_PARASITICS=$(VIEW_PARASITICS) $(LAYOUT_ENV) $(LAYOUT) flow/views.tcl \
+		> $(VIEWS)/views_shift_$*.log 2>&1 || (tail -30 $(VIEWS)/views_shift_$*.log; exit 1)
 
 $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
 	mkdir -p $(VIEWS)

@@ -126,3 +126,22 @@ proc report_timing_summary {prefix} {
     report_wns
     report_tns
 }
+
+# Buffers and inverters of the scan enable and test mode trees, which case
+# analysis holds constant in both modes
+proc constant_tree_buffers {} {
+    set found {}
+    foreach port {scan_en test_mode} {
+        set open [list [[[ord::get_db_block] findBTerm $port] getNet]]
+        while {[llength $open]} {
+            set open [lassign $open net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+                lappend found $inst
+                lappend open [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}

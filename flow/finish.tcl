@@ -16,6 +16,13 @@ set route_violations [detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $results/6_final_antenna.rpt]
 set wiring_faults [count_wiring_faults]
 
+# The constant ports' trees keep the sizes that were held after the tree
+set loose {}
+foreach inst [constant_tree_buffers] {
+    if {![$inst isDoNotTouch]} { lappend loose [$inst getName] }
+}
+if {[llength $loose]} { error "final layout: [llength $loose] buffers of the scan enable and test mode trees were not held: [lrange $loose 0 4]" }
+
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 check_clock_tree {core_clk feed_clk}

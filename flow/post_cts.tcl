@@ -28,7 +28,16 @@ set ::clock_tree_built 1
 define_mode_scenes {SS FF}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-report_timing_summary $results/4_2_scan_order
+report_timing_summary $results/4_3_gates
+
+# Trees of constant ports
+# scan_en and test_mode are held by case analysis in both modes, so the
+# flow's timer sees no slew on their trees and setup repair sized their
+# buffers down, while sign-off times their slew (a BUFx2 on 48 fF of the
+# scan enable tree read 322 ps against the 320 ps limit). Their buffers
+# keep the sizes that the repair after placement gave them from here on, and
+# so do those that the repair of long wires adds below.
+foreach inst [constant_tree_buffers] { $inst setDoNotTouch 1 }
 
 # Long wires
 # Sign-off extracts with the kit's wire resistance, under which a small
@@ -37,25 +46,7 @@ report_timing_summary $results/4_2_scan_order
 # unbuffered.
 set max_wire_length 100
 repair_design -max_wire_length $max_wire_length
-
-# Trees of constant ports
-# scan_en and test_mode are held by case analysis in both modes, so the
-# flow's timer sees no slew on their trees and setup repair sized their
-# buffers down, while sign-off times their slew (a BUFx2 on 48 fF of the
-# scan enable tree read 322 ps against the 320 ps limit). Their buffers
-# keep the sizes that the repair after placement gave them.
-foreach port {scan_en test_mode} {
-    set open [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $open]} {
-        set open [lassign $open net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-            $inst setDoNotTouch 1
-            lappend open [[$inst findITerm Y] getNet]
-        }
-    }
-}
+foreach inst [constant_tree_buffers] { $inst setDoNotTouch 1 }
 
 # Setup first, then hold. Both keep a margin for what routing and
 # extraction take.

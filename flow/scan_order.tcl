@@ -27,59 +27,32 @@ proc is_scan_flop {inst} {
 }
 
 # The one scan input or scan output port that follows a net, through
-# buffers and inverters: its kind and object, the net that it hangs on, and the pin of the
-# given net on the way to it
+# buffers and inverters: its kind and object
 proc next_in_chain {net} {
     set found {}
-    set queue [list [list $net ""]]
+    set queue [list $net]
     while {[llength $queue]} {
-        set queue [lassign $queue entry]
-        lassign $entry net first
+        set queue [lassign $queue net]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            set way [expr {$first eq "" ? $iterm : $first}]
             if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [list flop $inst $net $way]
+                lappend found [list flop $inst]
             } elseif {[is_buffer_or_inverter $inst] && [[$iterm getMTerm] getName] eq "A"} {
                 set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} { lappend queue [list $output $way] }
+                if {$output ne "NULL"} { lappend queue $output }
             }
         }
         foreach bterm [$net getBTerms] {
-            if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
-                lappend found [list port [$bterm getName] $net [expr {$first eq "" ? $bterm : $first}]]
-            }
+            if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} { lappend found [list port [$bterm getName]] }
         }
     }
     if {[llength $found] != 1} { error "scan order: [llength $found] scan inputs or outputs follow net [$net getName]" }
     return [lindex $found 0]
 }
 
-# The pin where a chain's last flop joins the way to its scan output port:
-# up from the port through buffers and inverters as long as each net on the
-# way feeds nothing else, so that no functional load moves with it
-proc scan_output_entry {port} {
-    set entry [[ord::get_db_block] findBTerm $port]
-    set net [$entry getNet]
-    while 1 {
-        set driver ""
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-        }
-        incr loads [llength [$net getBTerms]]
-        if {$loads != 1 || $driver eq "" || ![is_buffer_or_inverter $driver]} break
-        set entry [$driver findITerm A]
-        set net [$entry getNet]
-    }
-    return $entry
-}
-
 # The chains as stitched: the flops of each, and its clock from its index
 set chain_count [llength [get_ports {scan_in[*]}]]
-set chain_input [dict create]
-set chain_output [dict create]
 set domain [dict create]
 set old_chains [dict create]
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -87,11 +60,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set flops {}
     while 1 {
-        lassign [next_in_chain $net] kind target hung way
-        if {![llength $flops]} { dict set chain_input $index $hung }
+        lassign [next_in_chain $net] kind target
         if {$kind eq "port"} {
             if {$target ne "scan_out\[$index\]"} { error "scan order: chain $index reaches $target" }
-            dict set chain_output $index [scan_output_entry $target]
             break
         }
         if {[dict exists $domain $target]} { error "scan order: [$target getName] is on two chains" }
@@ -467,11 +438,25 @@ proc leaf_hops {flops} {
 }
 
 # Rewiring
-# Every scan input is taken off, each chain is joined again in its new order
-# from the net of its scan input to the pin on the way to its scan output,
-# and the buffers that then drive nothing go.
+# Every scan input is taken off, and so is each scan output port from its
+# net. Each chain is joined again in its new order, from a new buffer at its
+# scan input port to a new buffer at its scan output port, and the old port
+# buffers, which then drive nothing, go with the others that fed only old
+# scan inputs. The old buffers stood on the way to the old end flops, which
+# can lie far from the new ones.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc add_port_buffer {name input output port} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::port_buffer $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation {*}[port_point $port]
+    $inst setPlacementStatus PLACED
+}
 dict for {inst clock} $domain { [$inst findITerm SI] disconnect }
-dict for {index way} $chain_output { $way disconnect }
+for {set index 0} {$index < $chain_count} {incr index} {
+    [$block findBTerm "scan_out\[$index\]"] disconnect
+}
 set report [open $results/scan_order.rpt w]
 puts $report [format "%-6s %-9s %6s %6s %6s %8s %8s  %s" chain clock flops leaves hops "in um" "out um" "first .. last"]
 set hops_before 0
@@ -480,7 +465,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     lassign [dict get $new_chains $index] clock flops leaves
     if {[llength $flops] > $max_chain_length} { error "scan order: chain $index holds [llength $flops] flops" }
     if {[dict exists $second_stage [lindex $flops end]]} { error "scan order: chain $index ends on a synchronizer's first stage" }
-    set previous [dict get $chain_input $index]
+    set previous [odb::dbNet_create $block scan_order_${index}_in]
+    add_port_buffer scan_order_in_buffer_$index [[$block findBTerm "scan_in\[$index\]"] getNet] $previous "scan_in\[$index\]"
     foreach inst $flops {
         [$inst findITerm SI] connect $previous
         set previous [[$inst findITerm QN] getNet]
@@ -489,7 +475,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
             [$inst findITerm QN] connect $previous
         }
     }
-    [dict get $chain_output $index] connect $previous
+    set output [odb::dbNet_create $block scan_order_${index}_out]
+    [$block findBTerm "scan_out\[$index\]"] connect $output
+    add_port_buffer scan_order_out_buffer_$index $previous $output "scan_out\[$index\]"
     set old [dict get $old_chains $index]
     incr hops_before [leaf_hops $old]
     incr hops_after [leaf_hops $flops]

@@ -30,6 +30,14 @@ set block [read_layout $check $def]
 
 need_file $check $sdc
 read_sdc $sdc
+
+# The timer passes no rising edge through a clock gate whose test enable is
+# held at 1 (the kit's gate then takes a conditional arc and drops its clock
+# arc), which would leave every gated register and macro clock pin untimed
+# in shift mode. test_mode reaches only the gates' test enables and the
+# reset bypass, so it is freed here, and the gates pass the clock as a
+# chip's timer with the intended open gate would.
+if {$mode eq "shift"} { unset_case_analysis [get_ports test_mode] }
 source $tech_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps

@@ -1,9 +1,12 @@
-# Port timing of the hand-off models against the routed block, one corner a session
+# Port timing of the hand-off models against the routed block, one mode and corner a session
 
 source [file dirname [info script]]/layout_check.tcl
 source flow/beaune_ptr/setup.tcl
 set side [need_env views-timing VIEW_SIDE]
 set work [need_env views-timing VIEW_WORK]
+set mode [need_env views-timing VIEW_MODE]
+if {$mode ni {func shift}} { fail views-timing "VIEW_MODE is '$mode', neither func nor shift" }
+set prefix [expr {$mode eq "shift" ? "shift_" : ""}]
 
 proc read_rows {file} {
     need_file views-timing $file
@@ -15,10 +18,11 @@ proc read_rows {file} {
 
 if {$side eq "table"} {
     # Summary of the three corners for the run record
+    set table [expr {$mode eq "shift" ? "views-table shift" : "views-table"}]
     set figures [dict create]
     set labels {}
     foreach corner {SS TT FF} {
-        foreach row [read_rows $work/views_compare_[string tolower $corner].tsv] {
+        foreach row [read_rows $work/views_compare_$prefix[string tolower $corner].tsv] {
             lassign $row - label block model difference macro judged
             if {$label ni $labels} { lappend labels $label }
             set mark [expr {$macro ? "*" : $judged eq "judged" ? "" : "+"}]
@@ -34,7 +38,7 @@ if {$side eq "table"} {
         set line [format %-24s $label]
         set largest -
         foreach corner {SS TT FF} {
-            if {![dict exists $figures $label $corner]} { fail views-table "no $corner figure for $label" }
+            if {![dict exists $figures $label $corner]} { fail $table "no $corner figure for $label" }
             lassign [dict get $figures $label $corner] block model difference
             append line [format "  %8s  %8s" $block $model]
             if {$difference ne "-" && ($largest eq "-" || abs($difference) > abs($largest))} { set largest $difference }
@@ -44,36 +48,53 @@ if {$side eq "table"} {
     }
     puts $rule
     puts "Slack of the worst path of each port group, and insertion without derates. * rests on the"
-    puts "macro's typical view, + is not judged. The difference is the largest of the three corners."
-    puts "PASS views-table: [llength $labels] figures at SS, TT and FF"
+    if {$mode eq "shift"} {
+        puts "macro's typical view. The difference is the largest of the three corners, and over the"
+        puts "group's ports, each compared with the same port of the block."
+    } else {
+        puts "macro's typical view, + is not judged. The difference is the largest of the three corners."
+    }
+    puts "PASS $table: [llength $labels] figures at SS, TT and FF"
     exit 0
 }
 
 set corner [need_env views-timing CORNER]
 set scene [string tolower $corner]
-set check "views-timing $scene"
+set check [expr {$mode eq "shift" ? "views-timing shift $scene" : "views-timing $scene"}]
 set views [need_env $check VIEWS]
 set tech_dir [need_env $check TECH_DIR]
 set platform_dir [need_env $check PLATFORM_DIR]
 set lib_dir $platform_dir/lib/NLDM
 set tolerance [need_env $check VIEW_TOLERANCE_PS]
 source flow/corners.tcl
-set block_figures $work/views_block_$scene.tsv
-set compared $work/views_compare_$scene.tsv
+set block_figures $work/views_block_$prefix$scene.tsv
+set compared $work/views_compare_$prefix$scene.tsv
 
 # Port groups: name, direction and ports
-set groups {
-    ord_inputs   input  {ord_tdata[*] ord_tvalid}
-    ord_tready   output {ord_tready}
-    ack_ready    input  {ack_ready}
-    ack_outputs  output {ack_data[*] ack_valid}
-    tx_tready    input  {tx_tready}
-    tx_outputs   output {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tvalid}
-    md_inputs    input  {md_tdata[*] md_tkeep[*] md_tlast md_tvalid}
-    md_tready    output {md_tready}
-    test_inputs  input  {test_mode scan_en scan_in[*]}
-    scan_outputs output {scan_out[*]}
-    resets       input  {core_rst_n feed_rst_n}
+# In shift mode only the chains' ports and scan enable are compared, each
+# chain on its own: scan_in to the chain's first flop, its last flop to
+# scan_out. The functional ports keep their budgets in the shift
+# constraints, but the tester does not use them during a shift.
+if {$mode eq "func"} {
+    set groups {
+        ord_inputs   input  {ord_tdata[*] ord_tvalid}
+        ord_tready   output {ord_tready}
+        ack_ready    input  {ack_ready}
+        ack_outputs  output {ack_data[*] ack_valid}
+        tx_tready    input  {tx_tready}
+        tx_outputs   output {tx_tdata[*] tx_tkeep[*] tx_tlast tx_tvalid}
+        md_inputs    input  {md_tdata[*] md_tkeep[*] md_tlast md_tvalid}
+        md_tready    output {md_tready}
+        test_inputs  input  {test_mode scan_en scan_in[*]}
+        scan_outputs output {scan_out[*]}
+        resets       input  {core_rst_n feed_rst_n}
+    }
+} else {
+    set groups {
+        scan_in      input  {scan_in[*]}
+        scan_out     output {scan_out[*]}
+        scan_en      input  {scan_en}
+    }
 }
 
 proc write_rows {file rows} {
@@ -99,11 +120,15 @@ proc touches_macro {path} {
     return 0
 }
 
-# Worst slack of a port group, as {slack macro startpoint endpoint}, or
-# {none} where no path of the group is timed
-proc group_worst {direction patterns delay} {
+proc group_ports {patterns} {
     set ports [get_ports $patterns]
     if {![llength $ports]} { fail $::check "no port matches $patterns" }
+    return $ports
+}
+
+# Worst slack over some ports, as {slack macro startpoint endpoint}, or
+# {none} where no path of theirs is timed
+proc group_worst {direction ports delay} {
     set side [expr {$direction eq "input" ? "-from" : "-to"}]
     set worst ""
     foreach path [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
@@ -133,8 +158,8 @@ proc rising_latency {clock args} {
 
 if {$side eq "block"} {
     # Routed block
-    # The final netlist with sign-off's extraction and the functional
-    # constraints, as sign-off times it at this corner.
+    # The final netlist with sign-off's extraction and the constraints of
+    # the mode, as sign-off times it at this corner.
     set parasitics [need_env $check VIEW_PARASITICS]/$corner.spef
     read_lef $tech_dir/asap7_tech_7m.lef
     foreach vt {L SL R} { read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -149,12 +174,20 @@ if {$side eq "block"} {
     need_file $check $parasitics
     read_spef $parasitics
     set ::clock_tree_built 1
-    read_sdc $sdc_file
+    read_sdc [expr {$mode eq "shift" ? $shift_sdc_file : $sdc_file}]
+
+    # The timer passes no rising edge through a clock gate whose test enable is
+    # held at 1 (the kit's gate then takes a conditional arc and drops its clock
+    # arc), which would leave every gated register and macro clock pin untimed
+    # in shift mode. test_mode reaches only the gates' test enables and the
+    # reset bypass, so it is freed here, and the gates pass the clock as a
+    # chip's timer with the intended open gate would.
+    if {$mode eq "shift"} { unset_case_analysis [get_ports test_mode] }
     set_cmd_units -time ps
     set rows {}
 
     # Reference registers of the port budgets, as the constraints name them
-    set written $work/views_block_$scene.sdc
+    set written $work/views_block_$prefix$scene.sdc
     write_sdc -no_timestamp -digits 4 $written
     set channel [open $written r]
     set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} [read $channel]]]
@@ -167,8 +200,22 @@ if {$side eq "block"} {
 
     foreach {group direction patterns} $groups {
         foreach delay {max min} {
-            lappend rows [list group $group $delay {*}[group_worst $direction $patterns $delay]]
+            lappend rows [list group $group $delay {*}[group_worst $direction [group_ports $patterns] $delay]]
+            if {$mode ne "shift"} continue
+            foreach port [group_ports $patterns] {
+                lappend rows [list port [get_full_name $port] $delay {*}[group_worst $direction $port $delay]]
+            }
         }
+    }
+
+    # Endpoints that the mode leaves untimed, listed for the record only
+    if {$mode eq "shift"} {
+        with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
+        set untimed [lsearch -all -inline -regexp [split $report \n] {^\s+\S+$}]
+        set scan_pins [llength [lsearch -all -inline -regexp $untimed {/SI$}]]
+        set outputs [lmap line [lsearch -all -inline -regexp $untimed {^\s+scan_out\[}] { string trim $line }]
+        puts "untimed endpoints in shift mode: [llength $untimed], $scan_pins of them scan inputs of flops,\
+            scan outputs [expr {[llength $outputs] ? [join $outputs {, }] : "none"}]"
     }
 
     # Insertion over every clock pin, macros included as in the model's clock
@@ -186,7 +233,8 @@ if {$side eq "block"} {
         lappend rows [list insertion $clock [format %.1f $low] [format %.1f $high] $macro]
     }
     write_rows $block_figures $rows
-    puts "PASS views-block $scene: $design timed with $parasitics, [llength $references] reference registers, [expr {[llength $groups] / 3}] port groups"
+    puts "PASS [string map {views-timing views-block} $check]: $design timed with $parasitics,\
+        [llength $references] reference registers, [expr {[llength $groups] / 3}] port groups"
     exit 0
 }
 
@@ -195,7 +243,7 @@ if {$side ne "model"} { fail $check "VIEW_SIDE is '$side', neither block, model 
 # Chip top
 # The abstract on the seven-layer technology, the model of this corner and
 # the port driver's library, linked in a top that holds the block once.
-set model $views/${design}_$scene.lib
+set model $views/${design}_$prefix$scene.lib
 set driver_library $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
 set driver_cells $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach file [list $tech_dir/asap7_tech_7m.lef $driver_cells $views/$design.lef $model $driver_library] { need_file $check $file }
@@ -272,13 +320,20 @@ set arrivals [dict create]
 foreach row $block_rows {
     if {[lindex $row 0] eq "reference"} { dict set arrivals [lindex $row 1] [lrange $row 2 3] }
 }
-set channel [open $work/views_block_$scene.sdc r]
+set channel [open $work/views_block_$prefix$scene.sdc r]
 set text [string map [list "\\\n" " "] [read $channel]]
 close $channel
 set outside {}
 set dropped {}
+set freed 0
 foreach line [split $text \n] {
     if {[regexp {^\s*(#|$)} $line]} continue
+    # The top leaves scan_en free in shift mode, so that an arc of the model
+    # from scan_en shows. The block holds it, and so must the model.
+    if {$mode eq "shift" && [regexp {^set_case_analysis 1 \[get_ports \{scan_en\}\]} $line]} {
+        set freed 1
+        continue
+    }
     if {[regexp {^(set_input_delay|set_output_delay) ([-\d.]+) (.*)-reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line -> command value middle pin rest]} {
         if {![dict exists $arrivals $pin]} { fail $check "no arrival of the reference register $pin" }
         lassign [dict get $arrivals $pin] early late
@@ -293,7 +348,8 @@ foreach line [split $text \n] {
     }
     lappend outside $line
 }
-set top_sdc $work/views_top_$scene.sdc
+if {$mode eq "shift" && !$freed} { fail $check "the block's shift constraints do not hold scan_en at 1" }
+set top_sdc $work/views_top_$prefix$scene.sdc
 set channel [open $top_sdc w]
 puts $channel [join $outside \n]
 close $channel
@@ -301,9 +357,16 @@ if {[catch {read_sdc $top_sdc} message]} { fail $check "the top's constraints do
 set_cmd_units -time ps
 puts "top     ${design}_top with $model, $pin_count pins; outside constraints $top_sdc"
 puts "dropped [llength $dropped] lines of the block's constraints ([join [lsort -unique $dropped] {, }])"
+if {$mode eq "shift"} { puts "freed   scan_en, which the block holds at 1" }
 
 set rows {}
 set faults {}
+
+# Library name of a shift model, which must carry the mode
+if {$mode eq "shift"} {
+    if {![regexp {\mlibrary\s*\(\s*"?([^")\s]+)} [read_text $model] -> library_name]} { fail $check "no library name in $model" }
+    if {$library_name ne "${design}_shift_$scene"} { lappend faults "library $library_name in $model, ${design}_shift_$scene expected" }
+}
 
 # Conditions of the corner, as the kit's cells give them
 set kit_library $lib_dir/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
@@ -317,6 +380,49 @@ foreach key {nom_voltage nom_temperature} {
     if {$have != $want} { lappend faults "$key $have in the model, $want in the kit's $corner cells" }
 }
 
+# One shift group, port by port against the same port of the block. The
+# row gives the worst slack of the group on each side and the largest
+# difference of any one port.
+proc compare_ports {label direction patterns delay want have} {
+    global block_rows block_figures corner estimate tolerance
+    upvar rows rows faults faults
+    set block_ports [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 0 $block_rows port] $delay]
+    set largest -
+    set worst_port ""
+    set count 0
+    foreach port [group_ports $patterns] {
+        set name [get_full_name $port]
+        set port_want [lrange [lsearch -inline -exact -index 1 $block_ports $name] 3 end]
+        if {$port_want eq ""} { fail $::check "$block_figures has no $delay row of $name" }
+        set port_have [group_worst $direction $port $delay]
+        incr count
+        if {[lindex $port_want 0] eq "none" || [lindex $port_have 0] eq "none"} {
+            if {[lindex $port_want 0] ne [lindex $port_have 0]} {
+                lappend faults "$name [lindex $label 1] timed on one side only (block [lindex $port_want 0], model [lindex $port_have 0])"
+            }
+            continue
+        }
+        set difference [expr {[lindex $port_have 0] - [lindex $port_want 0]}]
+        if {$largest eq "-" || abs($difference) > abs($largest)} {
+            set largest $difference
+            set worst_port $name
+        }
+        if {abs($difference) > $tolerance} {
+            lappend faults [format "%s %s slack %.1f ps in the model, %.1f ps in the block" $name [lindex $label 1] [lindex $port_have 0] [lindex $port_want 0]]
+        }
+    }
+    if {[lindex $want 0] eq "none" || [lindex $have 0] eq "none"} {
+        lappend rows [list $corner $label [lindex $want 0] [lindex $have 0] - 0 judged]
+        puts [format "%-22s block %8s  model %8s  %7s  %d ports, none timed on either side" $label [lindex $want 0] [lindex $have 0] - $count]
+        if {[lindex $want 0] ne [lindex $have 0]} { lappend faults "$label timed on one side only (block [lindex $want 0], model [lindex $have 0])" }
+        return
+    }
+    set macro [expr {$estimate && [lindex $want 1]}]
+    lappend rows [list $corner $label [lindex $want 0] [lindex $have 0] [format %.1f $largest] $macro judged]
+    puts [format "%-22s block %8.1f  model %8.1f  %+7.1f  %d ports, largest at %s; worst %s -> %s" $label [lindex $want 0] [lindex $have 0] \
+        $largest $count $worst_port [lindex $want 2] [lindex $want 3]]
+}
+
 # Port groups
 # The reset pins are bounded by a maximum delay that ignores clock latency.
 # A model's check arc holds the capture clock's insertion, so no outside
@@ -326,8 +432,12 @@ foreach {group direction patterns} $groups {
     foreach delay {max min} {
         set want [lrange [lsearch -inline -exact -index 1 [lsearch -all -inline -exact -index 2 $block_rows $delay] $group] 3 end]
         if {$want eq ""} { fail $check "$block_figures has no $delay row of $group" }
-        set have [group_worst $direction $patterns $delay]
+        set have [group_worst $direction [group_ports $patterns] $delay]
         set label "$group [expr {$delay eq "max" ? "setup" : "hold"}]"
+        if {$mode eq "shift"} {
+            compare_ports $label $direction $patterns $delay $want $have
+            continue
+        }
         if {[lindex $want 0] eq "none" || [lindex $have 0] eq "none"} {
             lappend rows [list $corner $label [lindex $want 0] [lindex $have 0] - 0 judged]
             if {[lindex $want 0] ne [lindex $have 0]} { lappend faults "$label timed on one side only (block [lindex $want 0], model [lindex $have 0])" }
@@ -363,6 +473,12 @@ write_rows $compared $rows
 
 if {[llength $faults]} {
     puts [join $faults \n]
+    if {$mode eq "shift"} { fail $check "[llength $faults] faults, see above" }
     fail $check "[llength $faults] figures differ by more than $tolerance ps, see above"
 }
-puts "PASS $check: port slack and insertion of the model within $tolerance ps of the routed block, resets not judged"
+if {$mode eq "shift"} {
+    puts "PASS $check: scan_in to the chains' first flops, the last flops to scan_out, scan_en and clock insertion\
+        of the model within $tolerance ps of the routed block, each chain on its own"
+} else {
+    puts "PASS $check: port slack and insertion of the model within $tolerance ps of the routed block, resets not judged"
+}

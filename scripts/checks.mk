@@ -148,9 +148,10 @@ check-four-state: $(CHECK_DIR)/cells.v
 	if [ $$status -ne 0 ] || grep -q -E '^FAIL four-state:' $(CHECK_DIR)/four_state.log; then exit 1; fi
 
 # Hand-off views read back as a chip reads them: the abstract, the netlist
-# with the constraints of each mode and the parasitics, and each corner's
-# model in a small top against the routed block with sign-off's extraction.
-# Every part runs, then the summary table of the models.
+# with the constraints of each mode and the parasitics, and each model of
+# each mode and corner in a small top against the routed block with
+# sign-off's extraction. Every part runs, then a summary table of the models
+# of each mode.
 check-views: | $(CHECK_DIR)
 	@failed=0; \
 	rm -f $(CHECK_DIR)/views_block_*.tsv $(CHECK_DIR)/views_compare_*.tsv; \
@@ -172,17 +173,21 @@ check-views: | $(CHECK_DIR)
 		$(CHECK_ENV) VIEWS=$(VIEWS) VIEW_MODE=$$mode $(CHECK_OPENROAD) scripts/check_views_netlist.tcl > $$log 2>&1; \
 		status=$$?; ( $(call verdict,views-netlist $$mode,$$log,$$status) ) || failed=1; \
 	done; \
-	for corner in SS TT FF; do \
-		for side in block model; do \
-			log=$(CHECK_DIR)/views_$${side}_$$corner.log; \
-			$(CHECK_ENV) VIEWS=$(VIEWS) VIEW_WORK=$(CHECK_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_SIDE=$$side CORNER=$$corner \
-				VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
-			status=$$?; ( $(call verdict,views-$$side $$corner,$$log,$$status) ) || { failed=1; break; }; \
+	for mode in func shift; do \
+		prefix=; name=; \
+		if [ $$mode = shift ]; then prefix=shift_; name="shift "; fi; \
+		for corner in SS TT FF; do \
+			for side in block model; do \
+				log=$(CHECK_DIR)/views_$${side}_$$prefix$$corner.log; \
+				$(CHECK_ENV) VIEWS=$(VIEWS) VIEW_WORK=$(CHECK_DIR) VIEW_PARASITICS=$(VIEW_PARASITICS) VIEW_MODE=$$mode VIEW_SIDE=$$side \
+					CORNER=$$corner VIEW_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
+				status=$$?; ( $(call verdict,views-$$side $$name$$corner,$$log,$$status) ) || { failed=1; break; }; \
+			done; \
 		done; \
+		log=$(CHECK_DIR)/views_table$${prefix:+_shift}.log; \
+		$(CHECK_ENV) VIEW_WORK=$(CHECK_DIR) VIEW_MODE=$$mode VIEW_SIDE=table $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
+		status=$$?; ( $(call verdict,views-table $$name,$$log,$$status) ) || failed=1; \
 	done; \
-	log=$(CHECK_DIR)/views_table.log; \
-	$(CHECK_ENV) VIEW_WORK=$(CHECK_DIR) VIEW_SIDE=table $(CHECK_OPENROAD) scripts/check_views_timing.tcl > $$log 2>&1; \
-	status=$$?; ( $(call verdict,views-table,$$log,$$status) ) || failed=1; \
 	exit $$failed
 
 # Equivalence of the final netlist with the RTL, scan held off: the chains

@@ -3,9 +3,9 @@
 # trunk on M6 and M7 to a centre buffer at the centre of the register mass,
 # whose H-tree splits the registers into leaf clusters, and the tree builder
 # makes the leaf trees below them. The macros' clock gates hang on a branch
-# of their own from the trunk: a macro root buffer at their centre, with a
-# tree that the builder makes below it, sized after the build so that the
-# macro pins come ahead of the registers. The render queue's clock gates stay
+# of their own from the trunk: a macro root buffer at their centre drives an
+# arm buffer for each group of six gates, and the arms are sized after the
+# build so that the macro pins come ahead of the registers. The render queue's clock gates stay
 # off the clock during the build and then join the trunk through a gate
 # centre buffer. feed_clk gets a root buffer by its west-edge pin and a
 # small tree.
