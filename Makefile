@@ -35,9 +35,12 @@ OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(TH
 all: ci-flow
 
 # Continuous integration: the bench, its coverage and mutants, the bench at
-# two converters, then the flow through placement with its checks. Every
-# step runs, and the count is of the steps that passed.
-CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan
+# two converters, the flow through placement with its checks, then the final
+# netlist, whose chains are stitched again after the tree, with its
+# equivalence and scan checks. Every step runs, and the count is of the
+# steps that passed.
+CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan \
+	equivalence-final check-scan-chains check-scan-shift
 ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \

@@ -303,11 +303,12 @@ A root buffer on the trunk at the centre of the gates drives eight arm
 buffers, one for each group of six gates, and each gate sits by its macro's
 clock pin. The branch is built in the super-low Vt (the gates are
 ``ICGx4_ASAP7_75t_SL``), and each arm is sized so that its macro pins arrive
-45 ps ahead of the registers' mean at the slow corner. The macros need 50 ps
-of hold on every input at every corner, and with the macro pins ahead most of
-that comes from the clock instead of from hold cells. Setup into the macros
-had 247 ps to spare at the slow corner before the advance, and paths out of
-the macros gain what it gives. The eight render queue gates stay off the
+45 ps ahead of the registers' mean at the slow corner. The lead shrinks with
+the cell delays, to about 33 ps at the typical corner and 25 ps at the fast
+one. The macros need 50 ps of hold on every input at every corner, and the
+lead gives part of it, so that fewer hold cells stand at the macro inputs.
+Setup into the macros keeps over 250 ps at the slow corner, and paths out of
+the macros gain what the lead gives. The eight render queue gates stay off the
 clock while the tree is built and then join the trunk through a gate centre
 buffer, sized so that their registers arrive with the others.
 
@@ -352,10 +353,11 @@ Once the clock tree stands, every chain is stitched again from the same flops
 in the order of the tree. A hop between two flops of one leaf needs no hold
 cell, because both see the same clock edge, while a hop between two taps of
 the H-tree sees the whole tree's on-chip variation. Each chain therefore keeps
-to one tap of the H-tree (four core chains a tap, five for one of them, with
-the render queue's gated leaves joining the tap nearest them), and within it
-runs leaf by leaf, leaving a branch of the tree only when that branch's leaves
-are done. A tap's leaves are cut into strips across the port edge, and a chain
+to one tap of the H-tree (four core chains a tap, five for one of them), and
+within it runs leaf by leaf, leaving a branch of the tree only when that
+branch's leaves are done. The render queue's gated leaves join the tap
+nearest them, so the five chains of that tap also hop between the tap and the
+gates' branches, and they are the longest, at up to about 490 flops. A tap's leaves are cut into strips across the port edge, and a chain
 runs out along one half of its strip and back along the other, so that its
 first and last flops lie at the end of the strip nearest the ports. The
 first-stage rule and the 500-flop limit hold as before, and scan shift runs at
