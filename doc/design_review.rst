@@ -4,8 +4,9 @@ Design review
 The plan was read against the requirements by reviewers with no part in it,
 who worked concrete cases through it. Each row of the first two tables is a
 case that failed on the plan as first written, with the change now in the
-specification and the test or run that covers it. The last table holds the
-findings on the first whole sign-off. Bench runs are named by their plusargs,
+specification and the test or run that covers it. The third table holds the
+findings on the first whole sign-off, and the last those on the change of
+the clock plan and the scan order for release 1.1. Bench runs are named by their plusargs,
 as the testbench prints them.
 
 Findings on the first plan
@@ -160,3 +161,79 @@ the change made or the reason for none.
      - minor
      - None in this release. The count by stage, the pins that the buffer chains end on and where the buffers sit are recorded for later area and power recovery. About a quarter end at macro inputs and a third at scan inputs. The clock structure is not changed for it.
      - run final_2
+
+Findings on the clock and scan change of release 1.1
+----------------------------------------------------
+
+Before the layout of release 1.1, the change to the macro clock branch, the
+scan order and hold repair was read by a reviewer with no part in it, who had
+the specification and the change only and rebuilt and timed the layout to
+break it. Shift timing, hold in both modes at every corner, the chains against
+their ports, setup into and out of the macros and the register paths held.
+Each row is a finding, with the change made or the reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The test tables of the integration notes and the README still gave release 1.0's chains (405 to 422 flops), although the re-stitched chains hold 364 to 486 flops and eight of them changed inversion. The worst hold path and the planned size were stale too.
+     - serious
+     - The integration notes' test table, the README and the specification's size are written again from the chain trace and the figures of run final_3.
+     - run final_3 (``check-scan-chains`` table); Beaune-PTR integration notes, Test
+   * - C2
+     - The scan enable and test mode trees were held after the repair of long wires, which had first shrunk a test mode buffer from ``BUFx12f`` to ``BUFx2``. The comment said otherwise.
+     - serious
+     - The trees are held before that repair and again after it, for the buffers it adds, and the final stage fails if any buffer of the two trees is not held.
+     - run final_3 (final stage)
+   * - C3
+     - The re-stitch reused the old port buffer chains, which ran out to the old end flops and back: 3,026 um of scan input wiring against 2,148 um in straight lines. One scan input was left without a buffer, and its timing model read 12 ps off the block.
+     - serious
+     - Each chain gets a new buffer at each of its ports, and the old chains are removed.
+     - run final_3; ``check-views`` in shift and functional mode
+   * - C4
+     - The equivalence of the final netlist holds ``scan_en`` at 0, so it cannot see a wrong chain order: scan inputs of two chains swapped still proved equal.
+     - note
+     - Its scope is stated with the check. The chains rest on the chain trace and the shift simulation, and the chain trace failed on that swap with four faults. ``check-equivalence`` itself failed once on a copy of the final netlist with one ``NAND2`` changed to a ``NOR2``.
+     - run final_3 (``check-scan-chains``, ``check-scan-shift``, ``check-equivalence``)
+   * - C5
+     - The macro lead is 46 ps at the slow corner but about 33 ps at the typical and 25 ps at the fast one, so the 50 ps macro hold is not mostly met by the clock at the fast corner.
+     - note
+     - The specification states the lead at each corner and that it gives part of the hold.
+     - Beaune-PTR specification, Clock tree; run final_3
+   * - C6
+     - With the macro lead the skew over every register and macro clock pin is about 70 ps against the 80 ps limit, and sign-off's clock check leaves the macro pins out. In shift mode the project's clock check read 38 ps, because the timer passes no rising edge through a clock gate whose test enable is held at 1, so the gated sinks went uncounted.
+     - serious
+     - The project's clock check frees ``test_mode`` in shift mode, so every gated register and macro pin is counted. The margin of about 10 ps is accepted and recorded.
+     - run final_3 (``check-clock-tree``)
+   * - C7
+     - The chains are less even: the longest grows from 422 to 486 flops, about 15% more shift cycles a pattern, because the tap that takes the render queue's gated leaves carries five chains of 458 to 486 flops.
+     - minor
+     - None. The balance is traded for fewer hold cells, and the specification says so.
+     - run final_3 (``check-scan-chains``)
+   * - C8
+     - Five chains hop between their tap and the render queue gates' branches, so "each chain keeps to one tap" was not exact.
+     - minor
+     - The specification's scan section states it.
+     - Beaune-PTR specification, Scan
+   * - C9
+     - The delay cells are the block's electrical weak point: an ``HB1xp67`` read 265 ps of slew and 14.4 fF against 320 ps and 23 fF.
+     - minor
+     - None. Sign-off judges the slew and load of every pin.
+     - run final_3 (sign-off's ``electrical``)
+   * - C10
+     - CI stopped at the stitch before the tree, so it never ran the re-stitch or the checks of the final netlist.
+     - minor
+     - CI builds the final layout and runs the equivalence, chain and shift checks on its netlist.
+     - the CI run
+   * - C11
+     - The clock structure's header still described a builder tree below the macro root, the post-CTS timing summary carried another stage's name, the tool layer's README lacked the new stage, and the specification's 247 ps of setup into the macros was release 1.0's.
+     - minor
+     - All four are corrected.
+     - this release's files
+
