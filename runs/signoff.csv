@@ -3,18 +3,18 @@ beaune_ptr,bench_check_cycles_per_order,1
 beaune_ptr,bench_converters,4
 beaune_ptr,bench_decision_cycles,6
 beaune_ptr,bench_render_cycles_per_order,2
-beaune_ptr,cell_area_um2,6230.22
+beaune_ptr,cell_area_um2,5874.41
 beaune_ptr,converter_cycles_per_order,8
 beaune_ptr,core_area_um2,24147.4
 beaune_ptr,core_aspect_ratio,1.6
 beaune_ptr,die_area_um2,24842
 beaune_ptr,excepted_endpoints,350
 beaune_ptr,exceptions,15
-beaune_ptr,hold_slack_ns,0.006823
+beaune_ptr,hold_slack_ns,0.009708
 beaune_ptr,max_delays_ns,1
 beaune_ptr,period_ns,1
-beaune_ptr,power_mw,89.4841
-beaune_ptr,setup_slack_ns,0.055656
+beaune_ptr,power_mw,89.2994
+beaune_ptr,setup_slack_ns,0.066628
 beaune_ptr,synth_cells,31973
 beaune_ptr,timed_endpoints,38267
-beaune_ptr,wire_length_um,291519
+beaune_ptr,wire_length_um,275931
