@@ -204,7 +204,7 @@ Each row is a finding, with the change made or the reason for none.
    * - C5
      - The macro lead is 46 ps at the slow corner but about 33 ps at the typical and 25 ps at the fast one, so the 50 ps macro hold is not mostly met by the clock at the fast corner.
      - note
-     - The specification states the lead at each corner and that it gives part of the hold.
+     - The specification states the lead at each corner and that it gives part of the hold. Measured on run final_3 as mean arrivals over the 48 macro clock pins and the 8,174 registers, the lead is 29.6, 19.5 and 12.5 ps at SS, TT and FF, below the figures of this finding, and the specification gives these.
      - Beaune-PTR specification, Clock tree; run final_3
    * - C6
      - With the macro lead the skew over every register and macro clock pin is about 70 ps against the 80 ps limit, and sign-off's clock check leaves the macro pins out. In shift mode the project's clock check read 38 ps, because the timer passes no rising edge through a clock gate whose test enable is held at 1, so the gated sinks went uncounted.

@@ -4,9 +4,11 @@ Beaune-PTR integration notes
 Beaune-PTR is one flat hard block, ``beaune_ptr``, placed once on the chip
 between the host order queue and the TCP offload engine, with the 25G MAC's
 market data coming in from the west. The port behaviour is in the Beaune-PTR
-interface document. Figures marked (release 1.0) come from the release run,
-a whole sign-off of a clean build of commit 0a77c19, whose figures equal
-those of run final_2.
+interface document. Figures marked (release 1.1) come from the release run,
+a whole sign-off of a clean build of commit 8f7f27c, whose figures equal
+those of run final_3. Release 1.1 has the RTL of release 1.0 (commit
+0a77c19) and the same ports, outline and budgets; its chains, clock tree and
+hold repair differ.
 
 Placement and bumps
 -------------------
@@ -65,10 +67,10 @@ The budgets were timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
 Their paths to the first synchronizer stages are bounded at 1.0 ns, without
 clock latency, as are the crossings between the clocks.
 
-At sign-off the core clock meets setup at SS with +55.7 ps in function and
-+703.9 ps in shift, and hold at FF with +6.8 ps (release 1.0). The worst hold
-path runs from ``scan_in[4]`` into the scan input of the first flop of its
-chain, and the worst setup path lies inside the order decoder, so neither
+At sign-off the core clock meets setup at SS with +66.6 ps in function and
++711.6 ps in shift, and hold at FF with +9.7 ps (release 1.1). The worst hold
+path runs from ``scan_in[3]`` into the scan input of the first flop of its
+chain, and the worst setup path lies inside a decimal converter, so neither
 rests on the macro view. Hold inside the chip can read a few picoseconds
 worse than in the block alone, so the chip should time the block flat with
 its netlist and parasitics before tape-out.
@@ -82,21 +84,23 @@ each corner, and the project's clock check reads the latest arrival at any
 register or macro clock pin with the 5% late derate and the skew without
 derates.
 
-All figures in this table are from the release run (release 1.0).
+All figures in this table are from the release run (release 1.1).
 
 ====== ================ ================ ========== ================ ================
 corner core_clk mean at core_clk latest  core_clk   feed_clk mean at feed_clk latest
        port registers   arrival, derated skew       port registers   arrival, derated
 ====== ================ ================ ========== ================ ================
-SS     234.3 ps         273.5 ps         43.0 ps    140.2 ps         153.4 ps
-TT     182.3 ps         208.6 ps         36.3 ps    104.4 ps         113.9 ps
-FF     153.1 ps         173.2 ps         32.9 ps    84.4 ps          92.0 ps
+SS     237.7 ps         272.1 ps         70.7 ps    135.5 ps         151.1 ps
+TT     185.5 ps         211.6 ps         52.7 ps    100.7 ps         114.7 ps
+FF     156.1 ps         177.2 ps         41.2 ps    81.3 ps          94.2 ps
 ====== ================ ================ ========== ================ ================
 
-The port registers lie within 10.2 ps of the core mean and 2.4 ps of the feed
-mean at every corner (release 1.0). The latest core arrivals are at macro
-clock pins, so those figures and the skew rest on the macro's typical view and are
-estimates. The Liberty views carry the tree's latency as clock-tree path
+The port registers lie within 11.0 ps of the core mean and 3.0 ps of the feed
+mean at every corner (release 1.1). The macro clock pins arrive ahead of the
+registers on purpose, by about 30 ps at SS, 20 ps at TT and 12 ps at FF
+(Beaune-PTR specification, Clock tree), so they are the earliest core sinks
+and most of the skew, which rests on the macro's typical view and is an
+estimate. The registers alone lie within 25.3 ps of each other at SS. The Liberty views carry the tree's latency as clock-tree path
 arcs. The specification's limits on the tree are 350 ps of
 insertion delay and 80 ps of skew at the slow corner.
 
@@ -135,38 +139,42 @@ Test
 
 Scan is full scan with clock gating. ``test_mode`` takes the reset pins past
 their synchronizers and holds every clock gate open, and ``scan_en`` selects
-the scan input of every flop. The 20 chains hold 8,174 flops (release 1.0),
+the scan input of every flop. The 20 chains hold 8,174 flops (release 1.1),
 each chain on one clock, so no lockup latches are needed. A chain marked as inverting
 delivers its pattern inverted at ``scan_out``.
 
 ======= ============ ====== ===== ==========
 chains  clock        edge   flops inverting
 ======= ============ ====== ===== ==========
-0       ``feed_clk`` west   422   no
-1       ``feed_clk`` west   421   yes
-2       ``feed_clk`` west   422   no
-3       ``core_clk`` south  406   no
-4       ``core_clk`` south  407   yes
-5       ``core_clk`` south  406   no
-6       ``core_clk`` south  408   no
-7       ``core_clk`` south  405   yes
-8       ``core_clk`` south  406   no
-9       ``core_clk`` south  407   yes
-10      ``core_clk`` south  406   no
-11      ``core_clk`` south  407   yes
-12      ``core_clk`` south  406   no
-13      ``core_clk`` south  407   yes
-14      ``core_clk`` south  406   no
-15      ``core_clk`` south  406   no
-16      ``core_clk`` south  407   yes
-17      ``core_clk`` south  406   no
-18      ``core_clk`` south  407   yes
-19      ``core_clk`` south  406   no
+0       ``feed_clk`` west   410   no
+1       ``feed_clk`` west   401   yes
+2       ``feed_clk`` west   454   no
+3       ``core_clk`` south  389   yes
+4       ``core_clk`` south  377   yes
+5       ``core_clk`` south  374   no
+6       ``core_clk`` south  458   no
+7       ``core_clk`` south  379   yes
+8       ``core_clk`` south  370   no
+9       ``core_clk`` south  364   no
+10      ``core_clk`` south  486   no
+11      ``core_clk`` south  386   no
+12      ``core_clk`` south  471   yes
+13      ``core_clk`` south  386   no
+14      ``core_clk`` south  472   no
+15      ``core_clk`` south  377   yes
+16      ``core_clk`` south  482   no
+17      ``core_clk`` south  364   no
+18      ``core_clk`` south  381   yes
+19      ``core_clk`` south  393   yes
 ======= ============ ====== ===== ==========
 
-The lengths and polarities are from the chain trace of the stitched netlist
-(release 1.0), which the project's shift simulation confirmed chain by chain.
-Shift runs at 100 MHz on both clocks.
+The lengths and polarities are from the chain trace of the final netlist
+(release 1.1), which the project's shift simulation confirmed chain by chain.
+The chains were stitched again in the order of the clock tree, so they
+differ from release 1.0's in order, length (364 to 486 flops, against 405 to
+422) and polarity, and a tester program of release 1.0 does not fit release
+1.1. The longest chain takes about 15% more shift cycles a pattern than
+release 1.0's. Shift runs at 100 MHz on both clocks.
 
 ======================================= ========================== ==============================
 pins                                    shift                      function
@@ -187,12 +195,13 @@ are not kept, so a core reset must follow test.
 Power
 -----
 
-The block draws 89.5 mW (release 1.0) at TT in functional mode on the
+The block draws 89.3 mW (release 1.1) at TT in functional mode on the
 activity of the bench's workload run, 1,200 accepted two-beat orders back to back with
 live market data and then a rejected burst. The figure is an estimate,
-because 72.9 mW (release 1.0) of it is the macros, which have a typical view only
+because 72.9 mW (release 1.1) of it is the macros, which have a typical view only
 and are assumed to draw 2 mW each on top of their Liberty. The activity comes
-from a simulation without cell delays, so glitch power is left out.
+from a simulation without cell delays, so glitch power is left out. Without
+the macros the block draws 16.37 mW (release 1.0: 16.55 mW).
 
 The grid is designed for 110 mW with the text macros at full rate, an
 estimate for the same reason. The M1 and M2 rails follow the rows, M5 straps
@@ -202,7 +211,7 @@ under a pad of its net takes a feed point there, including the VDD pads at
 y = 130 um that hang 3 um over the north edge.
 
 Sign-off reads the static drop at TT (0.7 V) with ideal supplies at those feed
-points, 1.71% (12.0 mV) on VDD and 1.83% (12.8 mV) on VSS (release 1.0).
+points, 1.87% (13.1 mV) on VDD and 1.67% (11.7 mV) on VSS (release 1.1).
 These are estimates, since they rest on the macro power. The block's limit is
 2.5% of the supply a rail (17.5 mV). The chip's drop from its supplies to the
 bumps adds to the block's, so the block takes 2.5% a rail of the chip's drop
@@ -220,6 +229,7 @@ file                                      contents
 ========================================= =====================================================
 ``beaune_ptr.lef``                        abstract on the seven-layer technology
 ``beaune_ptr_ss.lib``, ``_tt``, ``_ff``   timing model of each corner, functional mode
+``beaune_ptr_shift_ss.lib``, and so on    timing model of each corner, scan shift mode
 ``beaune_ptr.v``                          final netlist, without fill and tap cells
 ``beaune_ptr_ss.spef``, ``_tt``, ``_ff``  sign-off's extraction of each corner
 ``beaune_ptr_func.sdc``, ``_shift.sdc``   the constraints of each mode, as the timer holds them
@@ -243,8 +253,9 @@ Without them the outputs read 12 to 27 ps optimistic at SS. The models leave
 out path exceptions given with ``-through`` or ``-to``, so they can be
 tighter than the block. The reset pins' 1.0 ns bound ignores clock latency,
 which a model can't express, so the chip must keep that bound on
-``core_rst_n`` and ``feed_rst_n`` itself. The scan shift mode has no model,
-and is timed flat with the netlist, parasitics and shift constraints.
+``core_rst_n`` and ``feed_rst_n`` itself. The shift models are written the
+same way from the shift constraints, which hold ``test_mode``, ``scan_en``
+and both resets at 1, so they have no arc on those four pins.
 
 The project's own check reads the views back as a chip flow would, in
 ``make signoff``. It reads the abstract on the seven-layer technology, the
@@ -253,8 +264,9 @@ corner's parasitics (every net that something reads must be annotated), and
 times each model in a small top with the block's port budgets outside,
 against the routed block with sign-off's extraction. On the views of the
 release run every port group's worst setup and hold slack and the clock
-insertion agreed within 6.5 ps at every corner. The views record gives the
-table.
+insertion agreed within 5.5 ps at every corner in the functional models, and
+every chain's scan ports and the insertion within 5.1 ps in the shift models
+(release 1.1). The views record gives the tables.
 
 The GDS's macro cells are empty, as the kit ships no layout for them, and
 the chip's merge must add the macro layout if its foundry flow has one.
@@ -283,17 +295,35 @@ Known limitations
   not have any vias``, before any wire is judged. V9 and Pad stay in the
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
-  violation, and its opens and shorts check no fault (release 1.0). Sign-off's
+  violation, and its opens and shorts check no fault (release 1.1). Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
+
+- Clock skew margin. The macro clock pins lead the registers on purpose, so
+  the skew over every register and macro clock pin is 70.7 ps at SS without
+  derates (release 1.1), about 9 ps under the 80 ps limit. The registers
+  alone lie within 25.3 ps.
+- Longer chains. The chains hold 364 to 486 flops (405 to 422 in release
+  1.0), so a pattern takes about 15% more shift cycles, and release 1.0's test
+  programs do not fit.
+- Delay cells. Hold repair uses the kit's delay cells (``HB1xp67`` to
+  ``HB4xp67``). The worst slew in the block is on one of them, 270 ps against
+  the 320 ps limit at SS, with 14.6 fF against 23.0 fF (release 1.1).
+- Shift timing behind the clock gates. With ``SE`` held at 1 in shift mode,
+  the layout timer passes no rising edge through the kit's clock gate, so
+  the flow's hold repair does not see the scan inputs of the registers behind
+  the gates in that mode. Their hold checks do not depend on ``scan_en`` and
+  are repaired and signed off in the functional mode, where the gates pass
+  the clock. A chip timing the shift mode flat should free ``test_mode`` or
+  check that its timer passes the clock through the gates.
 
 Not checked
 -----------
 
 - Antenna rules, which the kit lacks.
-- DRC markers of the 13 rules that stock blocks also break, 31,859 markers
-  (release 1.0), which are not judged. The deck ran on 52 of the die's 260
-  windows (release 1.0).
+- DRC markers of the 12 rules that stock blocks also break, 31,876 markers
+  (release 1.1), which are not judged. The deck ran on 52 of the die's 260
+  windows (release 1.1).
 - The macros' own layout, DRC and LVS, since the macros have no layout. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
   and extracted no device.
@@ -309,7 +339,7 @@ Not checked
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's
   comparison of the netlist with the RTL, 104 of 28,431 compare points rest
-  on 20,000 random cycles instead of a proof (release 1.0).
+  on 20,000 random cycles instead of a proof (release 1.1).
 - Test coverage. No test patterns were generated and no fault coverage is
   known, and the macros have no memory test.
 - Crossings beyond their structure. Sign-off's crossing check did not search
@@ -321,4 +351,4 @@ Not checked
 - Reset with traffic in the four-state run, which covers reset with idle
   inputs only.
 - Two branches of the reset synchronizer, which the bench does not reach
-  (269 of 271 branches, release 1.0).
+  (269 of 271 branches, release 1.1).

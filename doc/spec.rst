@@ -234,7 +234,10 @@ corrected from the first routed layout, run final_1, which holds 41,245
 placed instances (41,221 cells and 24 macros). The first estimate, about
 50,000, was the error, not the design, and the design is neither padded nor
 cut to move the count. The ceiling in the specification's limits is 82,000,
-twice the planned size.
+twice the planned size. Release 1.1 places 36,878 instances (run final_3),
+because hold repair needs about 4,200 fewer buffers after the scan re-stitch
+and the macro clock branch. The plan and its ceiling stay as they are, since
+the design did not change, and the count now lies 10% under the plan.
 
 CONVERTERS may be 2 or 4, and 4, the top of that range, is built. The first
 synthesis of the full RTL with four converters gave 31,860 cells, 8,170 of
@@ -242,13 +245,16 @@ them flops, and two converters about 3,200 fewer. Placement adds repair
 buffers, the clock tree adds its buffers, and hold repair adds buffers at the
 macro inputs, because the macros need 50 ps of hold at every corner. The
 size projection allowed up to five hold buffers an input, 9,600 in all.
+Release 1.0 placed 5,542 hold buffers, and release 1.1 places 1,322: 334 at
+macro inputs, 786 at flop data inputs, 121 at scan inputs and 81 at other
+cells (run final_3).
 
-=============== =================== ================== ==================
+=============== =================== ================== =====================================
 converters      synthesized cells   projected placed   placed, routed
-=============== =================== ================== ==================
-4 (built)       31,997              44,566             41,245 (final_1)
+=============== =================== ================== =====================================
+4 (built)       31,997              44,566             41,245 (final_1), 36,878 (final_3)
 2               28,484              40,748             not built
-=============== =================== ================== ==================
+=============== =================== ================== =====================================
 
 Hold repair in run final_1 inserted 5,586 buffers, 13.5% of the placed
 instances, 4,735 of them after the clock tree and 851 on global routes. About
@@ -303,12 +309,15 @@ A root buffer on the trunk at the centre of the gates drives eight arm
 buffers, one for each group of six gates, and each gate sits by its macro's
 clock pin. The branch is built in the super-low Vt (the gates are
 ``ICGx4_ASAP7_75t_SL``), and each arm is sized so that its macro pins arrive
-45 ps ahead of the registers' mean at the slow corner. The lead shrinks with
-the cell delays, to about 33 ps at the typical corner and 25 ps at the fast
-one. The macros need 50 ps of hold on every input at every corner, and the
-lead gives part of it, so that fewer hold cells stand at the macro inputs.
-Setup into the macros keeps over 250 ps at the slow corner, and paths out of
-the macros gain what the lead gives. The eight render queue gates stay off the
+45 ps ahead of the registers' mean at the slow corner in the flow's estimate
+after the tree. On sign-off's extraction the whole tree comes earlier and the
+lead shrinks with it and with the cell delays: in run final_3 the macro clock
+pins' mean arrival leads the registers' by 29.6 ps at the slow corner,
+19.5 ps at the typical and 12.5 ps at the fast one. The macros need 50 ps of
+hold on every input at every corner, and the lead gives part of it, so that
+fewer hold cells stand at the macro inputs. Setup into the macros keeps over
+250 ps at the slow corner, and the paths out of the macros keep their margin
+(+74 ps at the slow corner in run final_3, +72 ps in release 1.0). The eight render queue gates stay off the
 clock while the tree is built and then join the trunk through a gate centre
 buffer, sized so that their registers arrive with the others.
 

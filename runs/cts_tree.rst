@@ -70,14 +70,52 @@ The taps after sizing, from ``4_2_post_cts.log`` of the current floorplan:
     clock: clock_htree_0 BUFx12f_ASAP7_75t_L, median 274.7 ps against 272.8 ps
     clock: clock_gate_centre BUFx16f_ASAP7_75t_L, median 319.6 ps against 273.2 ps
 
+Release 1.1: the macro branch
+-----------------------------
+
+Release 1.1 takes the 48 macro clock gates off the gate centre buffer. A macro
+root buffer on the trunk, at the centre of the gates, drives eight arm
+buffers, one for each group of six gates, and the branch is built in the
+super-low Vt, gates included (``ICGx4_ASAP7_75t_SL``). Each arm is sized so
+that its macro pins arrive 45 ps ahead of the registers' mean at the slow
+corner. The gate centre buffer now drives the eight render queue gates only.
+The hold buffer record gives the tries that led here.
+
+From ``4_3_post_cts.log`` of run final_3 (commit 4f9de04)::
+
+    clock: clock_macro_arm_0 BUFx10_ASAP7_75t_SL, median 227.4 ps against 234.3 ps
+    clock: clock_macro_arm_5 BUFx8_ASAP7_75t_SL, median 236.0 ps against 234.3 ps
+    clock: register mean 279.3 ps; 8 register clock gates joined, macro pins aimed 45 ps ahead
+    clock: core_clk insertion 293.1 ps, skew 69.3 ps
+    clock: core_clk macro pins from 223.8 to 236.9 ps
+
+The eight arms lie between 227 and 236 ps against the aim of 234 ps. On
+sign-off's extraction of the same layout:
+
+=============================================== =========== ======== ============================
+figure, slow corner                             release 1.0 final_3  note
+=============================================== =========== ======== ============================
+own clock check, insertion (no derates)         273.5 ps    272.1 ps every register and macro pin
+own clock check, skew (no derates)              43.0 ps     70.7 ps  macro pins early on purpose
+sign-off, mean at the port registers            234.3 ps    237.7 ps
+sign-off, register skew                         17.1 ps     25.3 ps
+macro clock pins' lead over the registers' mean -6.9 ps     29.6 ps  mean arrivals, with derates
+=============================================== =========== ======== ============================
+
+The lead is 19.5 ps at TT and 12.5 ps at FF. The skew of 70.7 ps leaves about
+9 ps to the 80 ps limit, and it is the lead that takes it: the registers alone
+stay within 25.3 ps. Run final_3's record gives the measurement.
+
 Open points
 -----------
 
 The render queue registers stay about 45 ps behind the others at the
 placement estimate, because even the largest gate centre buffer cannot bring
-their gated trees earlier. They set the insertion delay. The macro pins come
-10 to 40 ps ahead of the registers' mean, against an aim of 20 ps, because
-the arms come in a few sizes only.
+their gated trees earlier. They set the insertion delay. In release 1.0 the
+macro pins came 10 to 40 ps ahead of the registers' mean at the placement
+estimate, against an aim of 20 ps, because the arms came in a few sizes only,
+and behind it at sign-off; release 1.1's branch above replaces that
+structure.
 
 The trunk's rule doubles the spacing, but its width is 160 nm, not double the
 32 nm minimum: the kit's width table on M6 and M7 holds no 64 nm wire, and a

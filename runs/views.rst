@@ -2,27 +2,29 @@ Hand-off views and their read-back
 ==================================
 
 The chip takes ``beaune_ptr`` as a hard block through its hand-off views: an
-abstract for placement and routing, a Liberty model for each corner, the
-final netlist with parasitics and the constraints of both modes for flat
-timing. ``flow/views.tcl`` writes them into ``build/beaune_ptr/views``, and
-the project's check ``check-views`` (``scripts/checks.mk``) reads them back as
-a chip flow would. This record covers the views of run ``final_1`` (commit
-98c77d9), the faults that the read-back found in them and what was changed,
-and the read-back of the views of the ``final_2`` layout.
+abstract for placement and routing, a Liberty model for each mode and
+corner, the final netlist with parasitics and the constraints of both modes
+for flat timing. ``flow/views.tcl`` writes them into
+``build/beaune_ptr/views``, and the project's check ``check-views``
+(``scripts/checks.mk``) reads them back as a chip flow would. This record
+covers the views of run ``final_1`` (commit 98c77d9), the faults that the
+read-back found in them and what was changed, the read-back of the views of
+the ``final_2`` layout, and the models of the scan shift mode.
 
 Views
 -----
 
-========================== ============================================ ==================================
-file                       contents                                     written from
-========================== ============================================ ==================================
-``beaune_ptr.lef``         abstract on the seven-layer technology       final layout
-``beaune_ptr.v``           netlist without fill and tap cells           final layout
-``beaune_ptr_func.sdc``    functional constraints as the timer holds    final layout, sign-off's extraction
-``beaune_ptr_shift.sdc``   scan shift constraints, likewise             final layout, sign-off's extraction
-``beaune_ptr_ss.lib``      model at SS (0.63 V, 100 C), and TT, FF      final layout, sign-off's extraction
-``beaune_ptr_ss.spef``     parasitics for SS, and TT, FF                sign-off's extraction
-========================== ============================================ ==================================
+============================ ============================================ ==================================
+file                         contents                                     written from
+============================ ============================================ ==================================
+``beaune_ptr.lef``           abstract on the seven-layer technology       final layout
+``beaune_ptr.v``             netlist without fill and tap cells           final layout
+``beaune_ptr_func.sdc``      functional constraints as the timer holds    final layout, sign-off's extraction
+``beaune_ptr_shift.sdc``     scan shift constraints, likewise             final layout, sign-off's extraction
+``beaune_ptr_ss.lib``        model at SS (0.63 V, 100 C), and TT, FF      final layout, sign-off's extraction
+``beaune_ptr_shift_ss.lib``  model of the scan shift mode, likewise       final layout, sign-off's extraction
+``beaune_ptr_ss.spef``       parasitics for SS, and TT, FF                sign-off's extraction
+============================ ============================================ ==================================
 
 The abstract and the netlist need only the final layout. The other views
 are written from sign-off's own extraction, which ``make views`` gets from a
@@ -39,7 +41,8 @@ How the views are read back
 ``make -f scripts/checks.mk check-views`` runs in ``own-checks``. For a copy
 of a run, give ``VIEWS``, ``LAYOUT_DEF``, ``POWER_SOURCES`` (the run's own
 ``signoff/beaune_ptr.power.toml``), ``VIEW_PARASITICS`` and ``CHECK_DIR``. It
-takes about two and a half minutes on two threads.
+takes about four minutes on two threads, one and a half of them for the
+shift models.
 
 The abstract is read on the seven-layer technology. Its size must equal the
 die of the DEF and of the outline settings. Every signal pin must lie on the
@@ -280,15 +283,147 @@ is sign-off's worst hold of the run, and the model gives +8.0 ps. The release
 run rebuilds these views from a clean checkout and reads them back in
 ``make signoff``, and its record gives the figures as printed there.
 
+Shift models
+------------
+
+The chip times the scan shift as well, so ``make views`` also writes a model
+of the shift mode at each corner: ``beaune_ptr_shift_ss.lib``, ``_tt.lib``
+and ``_ff.lib``, with the library names ``beaune_ptr_shift_ss`` and so on and
+the cell ``beaune_ptr``. They are written exactly like the functional models,
+each in a session of its own, from sign-off's extraction of its corner and
+from ``constraints/shift.sdc`` without its ``set_driving_cell`` line, and
+then given the kit's conditions of the corner. A shift model takes a few
+seconds, and the six models together about 25 seconds on four threads.
+
+The shift constraints hold ``test_mode``, ``scan_en`` and both resets at 1,
+so the shift model has no arc on any of these four pins. At every corner
+each other pin has the same kinds of arc as in the functional model.
+
+How the shift models are read back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``check-views`` reads each shift model in the same small top as the
+functional ones. The routed block is timed flat at the same corner with the
+final netlist, sign-off's extraction and ``constraints/shift.sdc``, and the
+top gets the block's shift constraints with each port budget moved to the
+clock port as before (10 ns on both clocks, budgets of 2.0 ns). It then
+compares
+
+- ``scan_in`` to each chain's first flop, setup and hold,
+- each chain's last flop to ``scan_out``, setup and hold,
+- ``scan_en``, and
+- the earliest and latest insertion of both clocks, without derates.
+
+Each of the 20 chains is compared with the same chain in the block, and a
+port that only one side times is a fault, as is any difference over 10 ps.
+The top leaves ``scan_en`` free, so that an arc of the model from
+``scan_en`` would be timed there. The block holds it at 1 and times nothing
+from it, and the model must time nothing either. The model's library name
+must carry the mode. The table gives the worst slack of each group on both
+sides and, as the difference, the largest of any one chain at any corner.
+
+Results of run final_3
+~~~~~~~~~~~~~~~~~~~~~~
+
+The shift models of run final_3 (commit 4f9de04), written by ``make views``
+and read back in ``make signoff`` with sign-off's own extraction, agree with
+the routed block within 5.1 ps at every corner, and the check passes::
+
+    untimed endpoints in shift mode: 0, 0 of them scan inputs of flops, scan outputs none
+    PASS views-timing shift ss: scan_in to the chains' first flops, the last flops to scan_out, scan_en and clock insertion of the model within 10 ps of the routed block, each chain on its own
+
+========================  ========  ========  ========  ========  ========  ========  ==========
+figure, ps                SS block  SS model  TT block  TT model  FF block  FF model  difference
+========================  ========  ========  ========  ========  ========  ========  ==========
+scan_in setup               7723.3    7723.4    7797.7    7797.6    7837.9    7837.9        -5.1
+scan_in hold                  29.6      29.4      17.1      16.9      10.5      10.4        +4.6
+scan_out setup              7704.4    7704.0    7784.1    7783.7    7827.2    7827.0        -0.7
+scan_out hold                 86.9      87.0      59.7      59.7      42.2      42.2        -0.3
+scan_en setup                 none      none      none      none      none      none           -
+scan_en hold                  none      none      none      none      none      none           -
+core_clk early insertion    188.4*    188.6*     148.8     149.0    127.5*    127.7*        +0.2
+core_clk late insertion     259.2*    259.4*     201.5     201.7    168.8*    169.0*        +0.2
+feed_clk early insertion     128.7     128.8      94.9      95.1      76.2      76.3        +0.2
+feed_clk late insertion      143.9     144.2     109.3     109.5      89.7      89.8        +0.3
+========================  ========  ========  ========  ========  ========  ========  ==========
+
+The difference is the largest over the three corners and over the 20 chains,
+each compared with the same chain of the block, and the largest, at
+``scan_in[13]``, is 5.1 ps. The functional models of the same run agree
+within 5.5 ps (``ack_ready`` hold at SS).
+
+The first reading of the shift models, on the layout of commit 8e43e3e,
+failed at every corner (17 faults at SS, 15 at TT and FF), for two causes,
+both since mended:
+
+- ``scan_in[9]`` drove 17.2 fF of wire into an inverter chain with no buffer
+  by its pin, and its model read 12.4 ps short in setup at SS, as did the
+  functional model on the same port. The re-stitch had reused the old port
+  buffer chains. Every chain now gets a new buffer at each of its ports, and
+  the old chains are removed (the design review's third table, C3).
+- The kit's clock gate has a fall-only arc from ``CLK`` to ``GCLK`` with the
+  condition ``ENA + !ENA*SE``. With ``SE`` held at 1 in shift mode the timer
+  took that arc as the only one, so no rising clock edge passed a gate, and
+  853 scan inputs behind the gates and three scan outputs were left untimed
+  in the block's flat timing. The chains that start or end behind a gate
+  then had no block figure, and the block's earliest insertion left out the
+  gated sinks. The check's block side now frees ``test_mode`` in shift mode,
+  as the project's clock check does, and the block times every one of them::
+
+    untimed endpoints in shift mode: 856, 853 of them scan inputs of flops, scan outputs scan_out[12], scan_out[14], scan_out[16]   (commit 8e43e3e)
+    untimed endpoints in shift mode: 0, 0 of them scan inputs of flops, scan outputs none                                          (run final_3)
+
+The same cause keeps the flow's own timer from repairing hold on the scan
+inputs behind the gates in shift mode. A scan input's hold check does not
+depend on ``scan_en``, so those paths are also timed in the functional mode,
+where the gates pass the clock, and hold repair and sign-off meet them there.
+Whether sign-off's timer passes the rising edge through the gates in shift
+mode was not examined; its worst shift hold, +9.7 ps at FF, is the same path
+as in the functional mode.
+
+The check seen failing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The shift comparison at TT was run on two bad inputs, in a work folder of
+its own, against the block figures of the layout of commit 8e43e3e. With the
+good model it gave that layout's 15 faults. With the functional model
+``beaune_ptr_tt.lib`` copied in place of ``beaune_ptr_shift_tt.lib``, and with
+a copy of the shift model in which the late clock-to-output arc of
+``scan_out[5]`` was made 25 ps slower, each run failed with one fault more::
+
+    library beaune_ptr_tt in build/demo/func_in_place/beaune_ptr_shift_tt.lib, beaune_ptr_shift_tt expected
+    FAIL views-timing shift tt: 16 faults, see above
+
+    scan_out setup         block   7730.4  model   7729.8    -26.7  20 ports, largest at scan_out[5]; worst u_order_path.u_ingress.beat_data[216]$_DFF_P_/QN -> scan_out[19]
+    scan_out[5] setup slack 7797.3 ps in the model, 7824.0 ps in the block
+    FAIL views-timing shift tt: 16 faults, see above
+
+Note that the functional model gave every shift figure of the good shift
+model. Its arcs on the chains are the same, and only the library name tells
+the two apart. The two bad inputs were not run again on the layout of run
+final_3.
+
+Not covered by the shift read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The functional ports keep budgets in the shift constraints but are not
+  compared in this mode.
+- The capture cycle, in which ``scan_en`` falls and rises, has neither a
+  model nor a comparison.
+- At SS and FF the macros rest on their typical view, as in the
+  functional models.
+- The block side frees ``test_mode`` to pass the clock through the gates, so
+  it times the gates as open, which is what ``test_mode`` holds them at in
+  shift; the gate's own arc under ``SE`` is not what is timed.
+
 Not checked
 -----------
 
 No chip router or rule check has been run on the block placed in a top, so
 the abstract has been read as a chip reads it but not routed to.
 
-The models are written for the functional mode only, and the shift mode is
-left to flat timing with the netlist, SPEF and shift constraints. Pin
-positions along each edge are judged on the layout by the floorplan check,
-not on the abstract. The hold figures of ``ack_ready`` and ``tx_tready`` are
+What the shift models' read-back leaves open is listed in their own section
+above. Pin positions along each edge are judged on the layout by the
+floorplan check, not on the abstract. The hold figures of ``ack_ready`` and ``tx_tready`` are
 4 to 6 ps lower in the model than in the block at SS, within the tolerance.
 Their cause was not looked for.
