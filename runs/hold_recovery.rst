@@ -94,10 +94,13 @@ path shows the capture clock 37 ps after the launch:
 
 The macro gates now hang on a root buffer of their own on the trunk, with
 eight arm buffers (one for six gates), in the super-low Vt, aimed 45 ps ahead
-at the slow corner. The estimate holds at sign-off: on the layout of the
+at the slow corner. On the layout of the
 first try of this branch, the macro pins led the registers' mean by 26 ps at
 the post-CTS estimate and by 25 ps at sign-off's slow corner (17 and 17 ps at
-the fast corner). Setup into the macros had 247 ps to spare at the slow
+the fast corner). In run final_3, aimed 45 ps ahead, the lead read about 45 ps at the
+post-CTS estimate but 29.6 ps at sign-off's slow corner (12.5 ps at the fast
+one): the whole tree arrives about 40 ps earlier on sign-off's extraction
+than in the flow's estimate, and the lead shrinks with it. Setup into the macros had 247 ps to spare at the slow
 corner in release 1.0 and paths out of them 72 ps. The record of run final_3
 gives both after the change.
 
@@ -150,9 +153,10 @@ Attempts
 8   leaves in the order of the tree within each strip                1,100     1,354   151   332
 9   each chain kept to one tap of the H-tree                         1,080     1,314   99    332
 10  scan output way fixed, constant trees held at their sizes        not read  1,298   101   336
+11  ECO hold margin 12 ps, routed repair on missed ends only         1,079     1,322   121   334
 === ================================================================ ========= ======= ===== =====
 
-Try 2 left the macro pins 45 ps after the aim: the builder made three levels
+Try 11 is run final_3, the layout of release 1.1. Try 2 left the macro pins 45 ps after the aim: the builder made three levels
 below the macro root. Try 4 took the port registers off the H-tree onto a
 fifth tap, which came 22 ps early as meant, but the builder then made five
 levels below one of the other taps, whose registers arrived 27 ps after the
