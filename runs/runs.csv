@@ -21,3 +21,4 @@ release_1_0,whole sign-off (OPEN: routing tool row) and release bars (FAIL: rout
 final_3_margin_3,whole sign-off (OPEN: routing tool row) at adba24b; ECO hold margin 3 ps; not chosen,+66.6 func SS / +711.6 shift SS,0,+3.3 (FF),0,0 (31876 stock markers not judged),24147 core / 5873 cells
 eco_margin_14,final and GDS (sign-off parasitics/slack/electrical); ECO hold margin 14 ps; not chosen,+66.6 func SS,0,+11.7 (FF),0,not run,24147 core / 1399 hold buffers
 final_3,whole sign-off (OPEN: routing tool row) at 4f9de04; ECO hold margin 12 ps,+66.6 func SS / +711.6 shift SS,0,+9.7 (FF),0,0 (31876 stock markers not judged),24147 core / 5874 cells
+release_1_1,whole sign-off (OPEN: routing tool row) and release bars (FAIL: routing) at 8f7f27c,+66.6 func SS / +711.6 shift SS,0,+9.7 (FF),0,0 (31876 stock markers not judged),24147 core / 5874 cells
