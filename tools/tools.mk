@@ -8,8 +8,10 @@ SYNTHESIZE = THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # Reference for the equivalence check: $(call REFERENCE,OUT_FILE,FINDINGS_FILE) RTL_FILES...
 # It also writes OUT_FILE.boxes, which the job reads beside both designs.
+# REFERENCE_INCLUDE is the folder of the RTL's include files.
+REFERENCE_INCLUDE ?= rtl
 REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS) \
-	$(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) -I rtl --findings $(2) -o $(1)
+	$(foreach lib,$(REFERENCE_LIBS),--lib $(lib)) -I $(REFERENCE_INCLUDE) --findings $(2) -o $(1)
 
 # Findings that leave a reference value open. The job keeps golden_x: free,
 # so the check stops on any of them before the search. Make the RTL defined
