@@ -29,13 +29,18 @@ VIEW_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 POWER_SOURCES ?= signoff/$(DESIGN).power.toml
 
 # Limits of the specification
-INSTANCE_PLAN := 41000
-INSTANCE_CEILING := 82000
+INSTANCE_PLAN := 37000
+INSTANCE_CEILING := 74000
 SLVT_LIMIT_PCT := 35
 SIGNAL_TRACK_MIN_PCT := 65
 MAX_INSERTION_PS := 350
 MAX_SKEW_PS := 80
 MAX_CHAIN_FLOPS := 500
+
+# Equivalence step of the build that the check runs, with the variables that
+# it needs back where a caller changed them
+EQUIVALENCE_TARGET ?= equivalence-final
+EQUIVALENCE_ARGS ?=
 
 # Largest difference between a timing model and the routed block
 VIEW_TOLERANCE_PS := 10
@@ -195,7 +200,7 @@ check-views: | $(CHECK_DIR)
 # hold cells stand in it. The check is the build's own equivalence step,
 # pointed at the final netlist.
 check-equivalence: | $(CHECK_DIR)
-	@$(MAKE) --no-print-directory -f Makefile equivalence-final > $(CHECK_DIR)/equivalence.log 2>&1; \
+	@$(MAKE) --no-print-directory -f Makefile $(EQUIVALENCE_TARGET) $(EQUIVALENCE_ARGS) > $(CHECK_DIR)/equivalence.log 2>&1; \
 	status=$$?; tail -2 $(CHECK_DIR)/equivalence.log; \
 	if [ $$status -ne 0 ]; then echo "FAIL equivalence: the final netlist was not proved equal to the RTL, see $(CHECK_DIR)/equivalence.log"; exit 1; fi; \
 	echo "PASS equivalence: RTL to synthesis and synthesis to the final netlist, scan held off"

@@ -6,8 +6,8 @@
 # repair buffers. Taps and endcaps are left out.
 
 # The first size estimate, against which the converter count was chosen.
-# The planned size was later corrected to about 41,000 placed instances from
-# the first routed layout.
+# The planned size was later corrected to about 37,000 placed instances from
+# the layout of release 1.1.
 set target 50000
 set best ""
 foreach report $argv converters {4 2} {

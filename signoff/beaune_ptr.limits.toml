@@ -2,9 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 41,000 placed instances with four converters, as
-# corrected from the first routed layout. This ceiling is twice that.
-cells = 82000
+# Planned size: about 37,000 placed instances with four converters, as
+# corrected from the layout of release 1.1. This ceiling is twice that.
+cells = 74000
 
 [limits]
 ir_drop_pct = 2.5
