@@ -134,7 +134,7 @@ table          entries entry
 symbol state   1,024   ``[31:0]`` reference price, ``[55:32]`` collar band, ``[56]`` configuration halt, ``[57]`` feed halt
 position       1,024   ``[31:0]`` long headroom, ``[63:32]`` short headroom
 credit         256     ``[63:0]`` credit
-token bucket   256     ``[15:0]`` tokens, ``[31:16]`` burst, ``[35:32]`` rate shift, ``[63:40]`` last epoch
+token bucket   256     ``[15:0]`` tokens, ``[31:16]`` burst, ``[35:32]`` rate shift, ``[63:40]`` last epoch (bits 23 to 0), ``[39:36]`` last epoch (bits 27 to 24; zero in release 1.1)
 ============== ======= ======================================================================
 
 The parser writes the reference price, the band and the feed halt of a symbol.
@@ -163,6 +163,88 @@ writes no table.
 
 Token refill
 ------------
+
+This section gives release 1.2. Release 1.1's rule, which counted epochs
+modulo 2^24, follows it under Token refill in release 1.1.
+
+The block keeps a 28-bit epoch counter that advances every 256 core cycles.
+An order or token configuration taken at edge n carries the epoch
+E(n) = floor((n - n0) / 256) modulo 2^28, where n0 is the first edge after
+the core reset at which ``ord_tready`` is high. With stored tokens T, burst B,
+rate shift R and last epoch L (28 bits: ``[63:40]`` are its low 24 bits and
+``[39:36]`` its high four), take D = (E(n) - L) mod 2^28. The refilled count
+is B when D is 2^24 or more, and min(B, T + D x 2^R) otherwise. An accepted
+order stores that count less one and sets the last epoch to E(n). Only an
+accepted order and a token configuration write the last epoch. Below 2^24
+epochs of difference the rule is release 1.1's.
+
+2^24 epochs are 2^32 core cycles, about 4.29 s at 1.0 GHz, and 2^24 epochs
+of refill exceed any burst, so the bucket is full from then on. The count is
+exact until D wraps: 2^28 epochs are 2^36 core cycles, about 68.7 s. When a
+session's bucket was last written a true P epochs before an order and P is
+2^28 or more, the block sees D = P mod 2^28, and the order finds
+T + D x 2^R tokens whenever that is below B. This shortfall is a known
+limitation of release 1.2. It lasts for the first
+
+    W = ceil((B - T) / 2^R)
+
+epochs (W x 256 ns) after every whole multiple of 2^28 epochs since the last
+write, so in time each window opens within one epoch of a whole multiple of
+about 68.7 s. W is largest with B = 65,535, T = 0 and R = 0, at 65,535 epochs
+or 16.8 ms. Outside these windows the refill is exact.
+
+Inside a window the host sees orders rejected for tokens (bit 14) that a full
+bucket would have accepted. The first order is rejected only when
+T + D x 2^R is zero, that is when T = 0 and the order falls in the first
+epoch of the window (D = 0), a window of 256 ns. With T above zero, or later
+in the window, the first order is accepted but leaves the bucket short, and a
+burst of orders from the session runs out of tokens early. The count never
+exceeds what the bucket would hold with the true elapsed time, so the window
+never lets through an order that should be rejected. A rejected order does not
+write the last epoch, so the session's next orders find the refill growing
+again by 2^R tokens an epoch.
+
+For example, session 9 has burst 10, rate shift 0 (one token an epoch) and no
+tokens left after an accepted order at epoch 5,000. It then sends nothing for
+2^24 epochs. Its next order, taken in epoch 5,000 + 2^24, has D = 2^24 and
+finds the full burst of 10 tokens; release 1.1 gave it none. If it instead
+sends nothing for 2^28 epochs, its next order carries E(n) = 5,000 again, so
+D = 0, and the order is rejected for tokens where 10 were due. An order one
+epoch later finds one token and is accepted. Had the bucket held 3 tokens at
+epoch 5,000, an order in epoch 5,004 + 2^28 would find min(10, 3 + 4) = 7
+tokens and be accepted, and in a burst of ten orders within that epoch the
+last three would be rejected for tokens.
+
+The host can keep an idle session out of the windows by sending it a token
+configuration with the tokens equal to the burst, later than W epochs and
+earlier than 2^28 epochs after the session's last accepted order or token
+configuration. The epochs count from the edges at which the messages are
+taken on ``ord_*``, not from when the host queues them, so the host must
+leave room for back-pressure, and must send the configuration with no order
+of the session queued ahead of it, because such an order would take tokens
+from a bucket that the configuration then refills. Sending it between
+16.8 ms and 60 s after the last write keeps every session out of the
+windows. A session whose orders are all rejected writes no last epoch, so
+it counts as idle here.
+
+An order or token configuration hands its bucket to the messages of the same
+session that are taken in the next three cycles, and they refill from that
+bucket and its epoch in place of the stored entry. An order rejected for
+another check hands on its refilled count with its own epoch, although it
+writes nothing. Below 2^24 epochs of difference this gives the same count
+as the stored entry. At a wrap it does not: when an order of the session is
+rejected in the last epoch before a whole multiple of 2^28 epochs since L
+and finds the full burst there, an order within the next three cycles in
+the following epoch finds the full burst as well (less one for each
+accepted order between them), where the stored entry would give
+T + D x 2^R with D = 0. The bucket is then as full as the true elapsed time
+allows. Release 1.1 behaves the same way at whole multiples of 2^24 epochs.
+
+Token refill in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps a 24-bit epoch counter and leaves ``[39:36]`` of a token
+entry at zero; the rest of this subsection is true of release 1.1 only.
 
 The block keeps an epoch counter that advances every 256 core cycles. An
 order or token configuration taken at edge n carries the epoch
