@@ -18,6 +18,9 @@ REFERENCE = gatesyn ref --top $(DESIGN) --threads $(THREADS) \
 # there, because an open value makes the proof run out of time.
 REFERENCE_OPEN_VALUES = grep -E '^(x|z|undriven|full_case|parallel_case) '
 
+# Layout commands that only the functional ECO's steps call
+ECO_HOOKS := tools/eco_hooks.tcl
+
 # A layout step: the script runs in a fresh session and exits.
 LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -no_init -no_splash -threads $(THREADS) -exit
 
