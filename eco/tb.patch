@@ -1,6 +1,6 @@
 diff -ruN a/tb/beaune_ptr_tb.sv b/tb/beaune_ptr_tb.sv
---- a/tb/beaune_ptr_tb.sv	2026-12-24 17:06:30.477556900 +0000
-+++ b/tb/beaune_ptr_tb.sv	2026-12-24 17:14:43.986940912 +0000
+--- a/tb/beaune_ptr_tb.sv	2026-12-24 17:24:19.693273641 +0000
++++ b/tb/beaune_ptr_tb.sv	2026-12-24 17:24:19.698602844 +0000
 @@ -189,7 +189,7 @@
      int           backlog_edge;
      int           feed_generation;
@@ -31,8 +31,8 @@ diff -ruN a/tb/beaune_ptr_tb.sv b/tb/beaune_ptr_tb.sv
  
 diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 --- a/tb/epoch_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/epoch_tb.sv	2026-12-24 17:14:43.986831386 +0000
-@@ -0,0 +1,774 @@
++++ b/tb/epoch_tb.sv	2026-12-24 17:26:18.145633228 +0000
+@@ -0,0 +1,820 @@
 +// Directed testbench of the token refill near 2^24 and 2^28 epochs
 +
 +`timescale 1ns/1ps
@@ -539,7 +539,8 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +  // Cases
 +
 +  // Idle sessions against 2^24: each session is configured in its own preset
-+  // epoch, and all of them send their orders in epoch ORDER_EPOCH.
++  // epoch, and all of them send their orders in epoch ORDER_EPOCH. Session
++  // 150 is in token bank 1 (session bit 7), the others in bank 0.
 +  localparam longint ORDER_EPOCH = 64'h10F_0123;
 +
 +  task automatic run_idle_sessions();
@@ -550,11 +551,14 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +    int below_wide;
 +    int plus_1_shift;
 +    int high_bit;
++    int bank_1;
 +    int short_control;
 +    int closed;
 +
 +    preset(ORDER_EPOCH - FILL_EPOCHS - 3);
 +    configure(20, 0, 10, 0);
++    preset(ORDER_EPOCH - FILL_EPOCHS - 2);
++    configure(150, 0, 8, 0);
 +    preset(ORDER_EPOCH - FILL_EPOCHS);
 +    configure(21, 0, 6, 0);
 +    preset(ORDER_EPOCH - FILL_EPOCHS + 1);
@@ -576,6 +580,7 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +    below_wide = new_case("idle 0xFF0000", 23, 64'hFF_0000);
 +    plus_1_shift = new_case("idle 2^24+1 from 1 token shift 2", 24, FILL_EPOCHS + 1);
 +    high_bit = new_case("idle 2^27+2", 26, 64'h800_0002);
++    bank_1 = new_case("idle 2^24+2 on bank 1", 150, FILL_EPOCHS + 2);
 +    short_control = new_case("short 2", 27, 2);
 +    closed = new_case("never configured", 99, ORDER_EPOCH);
 +
@@ -587,6 +592,7 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +    send_orders(below_wide, 7);
 +    send_orders(plus_1_shift, 11);
 +    send_orders(high_bit, 6);
++    send_orders(bank_1, 10);
 +    send_orders(short_control, 4);
 +    send_orders(closed, 1);
 +    wait_idle();
@@ -701,6 +707,44 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +    wait_idle();
 +  endtask
 +
++  // Session 180, in token bank 1, is written in epoch 0xAFFFFFE with high bits
++  // 1010 and orders 3 epochs later, past the counter's own carry into bit 24.
++  // A wrong high bit read from bank 1 gives D of 2^24 or more, a full bucket.
++  task automatic run_bank_1_high_bits();
++    int crossed;
++    preset(64'hAFF_FFFE);
++    configure(180, 0, 10, 0);
++    wait_epoch(64'hB00_0001);
++    crossed = new_case("bank 1 configured in 0xAFFFFFE order 3 later", 180, 3);
++    send_orders(crossed, 5);
++    wait_idle();
++  endtask
++
++  // Sessions 5 and 133 share table address 5 in banks 0 and 1. Session 133 is
++  // written 3 epochs before PAIR_EPOCH with high bits 0101, then session 5 at
++  // 0xB000002 epochs before it with high bits 1010. Their orders alternate
++  // within the forwarding distance. A session that reads the other's entry,
++  // bucket or high bits finds D on the other side of 2^24.
++  localparam longint PAIR_EPOCH = 64'h5A5_A5A5;
++
++  task automatic run_shared_address();
++    int lower;
++    int upper;
++    preset(PAIR_EPOCH - 3);
++    configure(133, 0, 6, 0);
++    preset(wrap(PAIR_EPOCH - 64'hB00_0002));
++    configure(5, 0, 10, 0);
++    lower = new_case("shared address bank 0 idle 0xB000002", 5, 64'hB00_0002);
++    upper = new_case("shared address bank 1 order 3 later", 133, 3);
++    preset(PAIR_EPOCH);
++    for (int i = 0; i < 5; i++) begin
++      send_orders(upper, 1);
++      send_orders(lower, 2);
++    end
++    send_orders(lower, 2);
++    wait_idle();
++  endtask
++
 +  // At the counter's own wrap, an order rejected as halted in epoch 2^28-1
 +  // since L hands its full bucket to the orders of the next three cycles,
 +  // which find the full burst where the stored entry gives none. An order
@@ -772,6 +816,8 @@ diff -ruN a/tb/epoch_tb.sv b/tb/epoch_tb.sv
 +    run_wrap_2_28();
 +    run_crossing_2_18();
 +    run_crossing_2_27();
++    run_bank_1_high_bits();
++    run_shared_address();
 +    run_handover_wrap();
 +    repeat (100)
 +      @(posedge core_clk);
