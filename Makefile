@@ -37,10 +37,13 @@ all: ci-flow
 # Continuous integration: the bench, its coverage and mutants, the bench at
 # two converters, the flow through placement with its checks, then the final
 # netlist, whose chains are stitched again after the tree, with its
-# equivalence and scan checks. Every step runs, and the count is of the
-# steps that passed.
+# equivalence and scan checks. Release 1.2's patched copies follow: their
+# bench, coverage and mutants, the directed epoch bench, the refill proof
+# and its failure on a wrong threshold, and the ECO's edits. Every step
+# runs, and the count is of the steps that passed.
 CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan \
-	equivalence-final check-scan-chains check-scan-shift
+	equivalence-final check-scan-chains check-scan-shift \
+	ci-eco1-function eco1-epoch eco1-formal eco1-formal-wrong-threshold eco1-edits
 ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
@@ -113,16 +116,24 @@ REFERENCE_LIBS := $(foreach vt,LVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	$(LIB_DIR)/fakeregfile_128x64.lib
 EQ_LAYOUT_NETLIST = $(RESULTS)/3_2_stitch_functional.v
+EQ_RTL_FILES = $(RTL_FILES)
+EQ_SYNTH_DIR = $(SYNTH_DIR)
+EQ_RESULTS = $(RESULTS)
+.PHONY: equivalence-run
 equivalence: $(RESULTS)/3_2_stitch.odb
+	$(MAKE) --no-print-directory equivalence-run
+
+# The steps alone, on the netlists that the EQ_ variables name
+equivalence-run:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/synthesis/inputs $(EQ_DIR)/layout/inputs
-	$(call REFERENCE,$(EQ_DIR)/synthesis/inputs/reference.v,$(EQ_DIR)/reference.findings) $(RTL_FILES) \
+	$(call REFERENCE,$(EQ_DIR)/synthesis/inputs/reference.v,$(EQ_DIR)/reference.findings) $(EQ_RTL_FILES) \
 		> $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; exit 1)
 	open=$$($(REFERENCE_OPEN_VALUES) -c $(EQ_DIR)/reference.findings); test "$$open" = 0 \
 		|| { $(REFERENCE_OPEN_VALUES) $(EQ_DIR)/reference.findings; echo "open values in the reference: $$open"; exit 1; }
-	cp $(SYNTH_DIR)/synth.v $(EQ_DIR)/synthesis/inputs/synth.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/synthesis/inputs/stages
-	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/functional_netlist.tcl > $(EQ_DIR)/functional.log 2>&1
-	cp $(RESULTS)/synth_functional.v $(EQ_DIR)/layout/inputs/synth_functional.v
+	cp $(EQ_SYNTH_DIR)/synth.v $(EQ_DIR)/synthesis/inputs/synth.v
+	cp -r $(EQ_SYNTH_DIR)/stages $(EQ_DIR)/synthesis/inputs/stages
+	$(LAYOUT_ENV) RESULTS=$(EQ_RESULTS) NETLIST=$(EQ_SYNTH_DIR)/synth.v $(LAYOUT) flow/functional_netlist.tcl > $(EQ_DIR)/functional.log 2>&1
+	cp $(EQ_RESULTS)/synth_functional.v $(EQ_DIR)/layout/inputs/synth_functional.v
 	cp $(EQ_LAYOUT_NETLIST) $(EQ_DIR)/layout/inputs/netlist.v
 	for step in synthesis layout; do \
 		job=tools/equivalence.yaml; [ $$step = layout ] && job=tools/equivalence_layout.yaml; \
@@ -194,3 +205,6 @@ clean:
 include flow/backend.mk
 include scripts/checks.mk
 include tests/converters.mk
+include eco/eco.mk
+include tests/eco1_formal.mk
+include tests/eco1_epoch.mk

@@ -115,14 +115,17 @@ $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
 	mkdir -p $(VIEWS)
 	cp $(VIEW_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef $@
 
-# Sign-off: the layout rebuilt to GDS and every view, every mode and corner
-# of the sign-off command, then the project's own checks, which read the
-# views back against the whole run's extraction. Each part runs to the end,
-# and any failing fails the target.
-signoff: gds views
+# Sign-off of both layouts: release 1.1's, rebuilt to GDS with its views,
+# and the functional ECO on it (eco/eco.mk), whose views are the hand-off
+# set. Each runs every mode and corner of the sign-off command, then the
+# project's own checks, which read the views back against the whole run's
+# extraction. Each part runs to the end, and any failing fails the target.
+signoff: gds views eco1-gds eco1-views eco1-sources
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks \
 		CLOCK_PARASITICS=$(SIGNOFF_SPEF) VIEW_PARASITICS=$(SIGNOFF_PARASITICS) || failed=1; \
 	else echo "FAIL signoff: scripts/checks.mk is missing, so the project's own checks did not run"; failed=1; fi; \
+	$(MAKE) --no-print-directory eco1-signoff || failed=1; \
+	$(MAKE) --no-print-directory eco1-checks || failed=1; \
 	exit $$failed
