@@ -5,9 +5,10 @@ The plan was read against the requirements by reviewers with no part in it,
 who worked concrete cases through it. Each row of the first two tables is a
 case that failed on the plan as first written, with the change now in the
 specification and the test or run that covers it. The third table holds the
-findings on the first whole sign-off, and the last those on the change of
-the clock plan and the scan order for release 1.1. Bench runs are named by their plusargs,
-as the testbench prints them.
+findings on the first whole sign-off, the fourth those on the change of
+the clock plan and the scan order for release 1.1, and the last those on the
+28-bit epoch of release 1.2 and its ECO. Bench runs are named by their
+plusargs, as the testbench prints them.
 
 Findings on the first plan
 --------------------------
@@ -236,4 +237,97 @@ Each row is a finding, with the change made or the reason for none.
      - minor
      - All four are corrected.
      - this release's files
+
+Findings on the 28-bit epoch ECO of release 1.2
+-----------------------------------------------
+
+Before the first ECO layout, the interface text of the new refill rule, the
+RTL patch and the ECO scripts were given to a reviewer with no part in them,
+who had only those and worked against the four patched RTL files with
+benches and proofs of their own. The model and testbench patches were
+written at the same time from the interface text and were not part of that
+reading. Forwarding at every distance near and across 2^24, the wrap at
+2^28, initialization after a reset and the copied logic against the patched
+RTL held. Each row is a finding or a case that was asked for, with the
+change made or the reason for none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - An order rejected for another check hands its refilled bucket and its own epoch to the session's messages of the next three cycles, although it writes nothing. At a wrap this differs from the stored entry: an order rejected in the last epoch before a whole multiple of 2^28 epochs finds the full burst, and an order of the session within three cycles in the next epoch finds it too, where the rule on the stored entry gives T. Release 1.1 does the same at multiples of 2^24.
+     - serious
+     - The interface's Token refill section states the hand-over and its effect at a wrap, which never gives more tokens than the true elapsed time. The RTL is not changed. The reference model keeps to the stored entry, so the directed bench checks that session against its own rule.
+     - ``eco1-epoch`` (cases "hand-over across the wrap" and "no hand-over after 4 cycles")
+   * - D2
+     - Forwarding at distances 1, 2 and 3, sourced by configurations and orders, across the 2^24 boundary.
+     - case
+     - None needed: the low epoch bit still tells whether a step is owed, because forwarding spans three cycles and the epoch 256.
+     - ``eco1-epoch`` (forwarding cases before 2^24), ``eco1-formal`` (the refill without forwarding)
+   * - D3
+     - The counter's wrap at 2^28.
+     - case
+     - None needed.
+     - ``eco1-epoch`` (cases across the wrap and in the window after it), ECO equivalence
+   * - D4
+     - A reset in mid-traffic: the counter restarts at n0, and initialization writes zero over all 64 bits of each token entry, bits 39 to 36 too.
+     - case
+     - None needed. Bits 39 to 36 of the write data are cleared with the rest while the tables are initialized.
+     - test=core_reset and test=reset_both on the patched bench, ECO equivalence
+   * - D5
+     - Bits 39 to 36 through the bank mux, both ways: the read chooses by session bit 7, and one net drives the write data of both token macros.
+     - case
+     - Cases on bank 1 were added to the directed bench, among them two sessions that share a table address in the two banks with different high bits.
+     - ``eco1-epoch`` (bank 1 cases), ``eco1-epoch-gates``
+   * - D6
+     - The token macros' write mask: if it were tied low on bits 39 to 36, the new bits would never be written.
+     - case
+     - None needed: one mask net drives all 64 bits of each token macro.
+     - ``eco1-epoch`` (a last epoch with high bits set, read back), ``eco1-epoch-gates`` on the ECO netlist
+   * - D7
+     - The copied cones must equal the patched RTL.
+     - case
+     - None needed.
+     - the ECO netlist's equivalence with the patched RTL (own check and sign-off's ``equiv`` and ``rtl``)
+   * - D8
+     - The comparison of the two synthesized netlists is not sound in general: random patterns can miss a rarely active change, and the netlist reader takes no part selects. Port endpoints and constant inputs were not handled.
+     - risk
+     - Port endpoints and constant inputs are handled. A cone that reads other leaves than before counts as changed. A missed endpoint fails the equivalence of the ECO netlist with the patched RTL, which is the check that stands.
+     - ECO equivalence
+   * - D9
+     - Each chain that takes new flops grows, and nothing checked the 500-flop limit in the ECO.
+     - risk
+     - The scan chain and shift checks run on the ECO netlist. The chain of the three risk-stage siblings grows from 389 to 401 flops and the counter's from 381 to 385.
+     - ``check-scan-chains`` and ``check-scan-shift`` on the ECO layout
+   * - D10
+     - The first script removed and laid again every filler, swept cells of the start, released the old cells' places before the routed repair and rerouted clock leaves, scan nets and port nets.
+     - serious
+     - Every cell of the start stays locked and untouchable through both repairs, and the script fails if any of them moved or changed. The swept cells and the added flops stand as [frozen] exceptions with their reason. Fillers are not judged by the frozen placement.
+     - sign-off's ``frozen`` on the ECO layout
+   * - D11
+     - The dead-logic sweep covered the whole database.
+     - risk
+     - The sweep starts from the nets that the moved endpoints left and works back through their drivers only.
+     - the ECO's record of swept cells (382)
+   * - D12
+     - The copied cone sits on the read path out of the token macros with synthesis's sizes, doubles the load on the token macros' read data and may not meet the setup aim.
+     - serious
+     - The copied cells are repaired on the placement before routing, towards a 45 ps setup aim, and again on the routed wires. The first layout without that repair missed setup by 41 ps in the flow's timer.
+     - sign-off's ``slack`` in both modes at every corner
+   * - D13
+     - The host's refresh rule counted from when the host sends, ignored back-pressure and queued orders, and left a session whose orders are all rejected out.
+     - minor
+     - The rule counts from the edges at which messages are taken, asks for no queued order of the session ahead of the configuration, gives 16.8 ms to 60 s as a safe window, and counts such a session as idle.
+     - Beaune-PTR interface, Token refill
+   * - D14
+     - A step that ends with route violations still writes its database and DEF before it stops.
+     - minor
+     - None. Make deletes a target whose step failed, so no later step reads it.
+     - the build
 
