@@ -313,9 +313,15 @@ Known limitations
   the layout timer passes no rising edge through the kit's clock gate, so
   the flow's hold repair does not see the scan inputs of the registers behind
   the gates in that mode. Their hold checks do not depend on ``scan_en`` and
-  are repaired and signed off in the functional mode, where the gates pass
-  the clock. A chip timing the shift mode flat should free ``test_mode`` or
-  check that its timer passes the clock through the gates.
+  are repaired in the functional mode, where the gates pass the clock.
+  Sign-off's own timer does pass the clock through the gates in shift mode:
+  in a sign-off timing run of release 1.1's layout its shift tables list all
+  8,174 register clock pins as clock sinks (a register behind a render queue
+  gate at 150.7 ps at FF) and hold-check all 8,174 scan inputs, the 864
+  behind the render queue gates among them, whose worst is +12.1 ps at FF
+  against +9.7 ps for the whole block. A chip timing the shift mode flat
+  should check that its own timer passes the clock through the gates, or
+  free ``test_mode``.
 
 Not checked
 -----------

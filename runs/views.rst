@@ -377,9 +377,14 @@ The same cause keeps the flow's own timer from repairing hold on the scan
 inputs behind the gates in shift mode. A scan input's hold check does not
 depend on ``scan_en``, so those paths are also timed in the functional mode,
 where the gates pass the clock, and hold repair and sign-off meet them there.
-Whether sign-off's timer passes the rising edge through the gates in shift
-mode was not examined; its worst shift hold, +9.7 ps at FF, is the same path
-as in the functional mode.
+Sign-off's own timer passes the rising edge through the gates in shift
+mode. A sign-off timing run of release 1.1's layout (``--only
+parasitics,slack``, read for release 1.2) lists all 8,174 register clock
+pins as clock sinks in its shift tables at FF, a register behind the first
+render queue gate among them at 150.7 ps, and holds all 8,174 scan inputs to
+a hold check there. The 864 behind the render queue gates have their worst at
++12.1 ps at FF and +34.6 ps at SS. The whole block's worst shift hold,
++9.7 ps at FF, is the same path as in the functional mode.
 
 The check seen failing
 ~~~~~~~~~~~~~~~~~~~~~~
