@@ -132,7 +132,7 @@ eco1-equivalence: $(ECO_DIR)/6_final.odb
 # Sign-off of the ECO layout, then the project's own checks on it
 ECO_SIGNOFF := build/signoff/$(DESIGN)_$(ECO)
 eco1-signoff: eco1-sources eco1-gds eco1-views
-	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco1-checks:
 	$(MAKE) --no-print-directory -f scripts/checks.mk own-checks RESULTS=$(ECO_DIR) SYNTH_DIR=$(ECO_SYNTH_DIR) \

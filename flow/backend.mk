@@ -120,9 +120,10 @@ $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
 # set. Each runs every mode and corner of the sign-off command, then the
 # project's own checks, which read the views back against the whole run's
 # extraction. Each part runs to the end, and any failing fails the target.
+SIGNOFF_JOBS := 8
 signoff: gds views eco1-gds eco1-views eco1-sources
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(BACKEND_THREADS) $(SIGNOFF_FLAGS) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks \
 		CLOCK_PARASITICS=$(SIGNOFF_SPEF) VIEW_PARASITICS=$(SIGNOFF_PARASITICS) || failed=1; \
 	else echo "FAIL signoff: scripts/checks.mk is missing, so the project's own checks did not run"; failed=1; fi; \
