@@ -111,7 +111,9 @@ accepted order also takes its notional from the account's credit and one token
 from its session's bucket.
 
 The token refill is a shift and an add on the raw read data ahead of the D
-register, so U sees a refilled bucket. A bucket forwarded from an older
+register, so U sees a refilled bucket. From release 1.2 the epoch counter and
+each entry's last epoch have 28 bits, the high four in the entry's bits 39 to
+36, and an elapsed count of 2^24 epochs or more gives the full burst. A bucket forwarded from an older
 message is at most one epoch behind, because the epoch advances every 256
 cycles and forwarding spans three, and U adds one refill step in that case.
 Configuration writes go down the same pipeline and replace the value in U, so
@@ -228,16 +230,17 @@ the cells.
 Size and converter count
 ------------------------
 
-The planned size is about 41,000 placed instances with four converters,
+The planned size is about 37,000 placed instances with four converters,
 counting standard cells and macros but not tap, fill and decap cells. It was
-corrected from the first routed layout, run final_1, which holds 41,245
-placed instances (41,221 cells and 24 macros). The first estimate, about
-50,000, was the error, not the design, and the design is neither padded nor
-cut to move the count. The ceiling in the specification's limits is 82,000,
-twice the planned size. Release 1.1 places 36,878 instances (run final_3),
-because hold repair needs about 4,200 fewer buffers after the scan re-stitch
-and the macro clock branch. The plan and its ceiling stay as they are, since
-the design did not change, and the count now lies 10% under the plan.
+corrected from the layout of release 1.1, which places 36,878 instances (run
+final_3), and the ceiling in the specification's limits is 74,000, twice the
+plan. The first routed layout, run final_1, had held 41,245 placed instances
+(41,221 cells and 24 macros), and the plan then stood at about 41,000. The
+count fell in release 1.1 because hold repair needs about 4,200 fewer
+buffers after the scan re-stitch and the macro clock branch. The first
+estimate, about 50,000, was the error, not the design, and the design is
+neither padded nor cut to move the count. Release 1.2's ECO adds 601 cells
+and removes 382, for 37,073 placed instances (run final_4).
 
 CONVERTERS may be 2 or 4, and 4, the top of that range, is built. The first
 synthesis of the full RTL with four converters gave 31,860 cells, 8,170 of
@@ -353,7 +356,7 @@ Scan
 Flops are mapped to the kit's plain flop with a scan twin and swapped after
 the floorplan. Chains are first stitched by location after global placement,
 at most 500 flops each, one clock a chain. With 6,905 core and 1,265 feed
-flops there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on
+flops (6,921 core flops in release 1.2) there are 20 chains: chains 0 to 2 on ``feed_clk`` with their ports on
 the west edge, and chains 3 to 19 on ``core_clk`` on the south edge. No chain
 ends on the first stage of a synchronizer. ``scan_en`` gets its own buffer
 tree.
@@ -371,6 +374,11 @@ runs out along one half of its strip and back along the other, so that its
 first and last flops lie at the end of the strip nearest the ports. The
 first-stage rule and the 500-flop limit hold as before, and scan shift runs at
 100 MHz, where a hop between taps costs no setup.
+
+Release 1.2's ECO adds 16 flops. Each joins its chain just ahead of the
+register of the same name with the next lower bit, on that register's clock
+leaf, so chain 3 grows from 389 to 401 flops and chain 18 from 381 to 385,
+and no chain changes its inversion.
 
 RTL freeze
 ----------

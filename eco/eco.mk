@@ -144,3 +144,9 @@ eco1-checks:
 eco1-frozen-list: $(ECO_DIR)/5_1_edit.odb
 	python3 eco/frozen_except.py --removed $(ECO_DIR)/eco_removed.txt --edits $(ECO_DIR)/cone_edits.tcl \
 		--config signoff/$(DESIGN)_$(ECO).toml
+
+# Small picture of the ECO layout for the README
+.PHONY: eco1-picture
+eco1-picture: $(ECO_DIR)/6_final.odb
+	DEF=$(ECO_DIR)/6_final.def PICTURE=runs/$(DESIGN)_eco1_final.png TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) scripts/layout_picture.tcl > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)

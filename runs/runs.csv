@@ -22,3 +22,8 @@ final_3_margin_3,whole sign-off (OPEN: routing tool row) at adba24b; ECO hold ma
 eco_margin_14,final and GDS (sign-off parasitics/slack/electrical); ECO hold margin 14 ps; not chosen,+66.6 func SS,0,+11.7 (FF),0,not run,24147 core / 1399 hold buffers
 final_3,whole sign-off (OPEN: routing tool row) at 4f9de04; ECO hold margin 12 ps,+66.6 func SS / +711.6 shift SS,0,+9.7 (FF),0,0 (31876 stock markers not judged),24147 core / 5874 cells
 release_1_1,whole sign-off (OPEN: routing tool row) and release bars (FAIL: routing) at 8f7f27c,+66.6 func SS / +711.6 shift SS,0,+9.7 (FF),0,0 (31876 stock markers not judged),24147 core / 5874 cells
+eco1_aim_3,functional ECO to routed edit (flow timer only); copied cells as synthesized; setup aim 3 ps; not kept,+4.3 func SS (flow),0,+12.1 (FF flow),not read,0 (router),24147 core
+eco1_aim_45_routed,functional ECO to routed edit (flow timer only); routed repair alone with setup aim 45 ps; not kept,-41.4 func SS (flow),-481.9 (flow),+12.1 (FF flow),not read,0 (router),24147 core
+eco1_names,functional ECO to routed edit; new register names unescaped; sign-off extraction failed on 39 nets; not kept,+58.9 func SS (flow),0,+12.2 (FF flow),not read,0 (router),24147 core
+eco1,functional ECO to GDS and whole ECO sign-off at 4bea459 with its except list (OPEN: routing tool row; record not yet written),+76.2 func SS / +711.6 shift SS,0,+9.6 (FF),0,0 (32408 stock markers not judged),24147 core / 5897 cells
+final_4,whole sign-off of both layouts at 0741867 (both OPEN: routing tool row; 10 of 10 own checks each),+66.6 (1.1) / +76.2 (ECO) func SS; +711.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) (FF),0,0 (31876 / 32408 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) cells

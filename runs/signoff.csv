@@ -18,3 +18,22 @@ beaune_ptr,setup_slack_ns,0.066628
 beaune_ptr,synth_cells,31973
 beaune_ptr,timed_endpoints,38267
 beaune_ptr,wire_length_um,275931
+beaune_ptr_eco1,bench_check_cycles_per_order,1
+beaune_ptr_eco1,bench_converters,4
+beaune_ptr_eco1,bench_decision_cycles,6
+beaune_ptr_eco1,bench_render_cycles_per_order,2
+beaune_ptr_eco1,cell_area_um2,5896.65
+beaune_ptr_eco1,converter_cycles_per_order,8
+beaune_ptr_eco1,core_area_um2,24147.4
+beaune_ptr_eco1,core_aspect_ratio,1.6
+beaune_ptr_eco1,die_area_um2,24842
+beaune_ptr_eco1,excepted_endpoints,352
+beaune_ptr_eco1,exceptions,15
+beaune_ptr_eco1,hold_slack_ns,0.00964
+beaune_ptr_eco1,max_delays_ns,1
+beaune_ptr_eco1,period_ns,1
+beaune_ptr_eco1,power_mw,89.3346
+beaune_ptr_eco1,setup_slack_ns,0.076154
+beaune_ptr_eco1,synth_cells,32038
+beaune_ptr_eco1,timed_endpoints,38348
+beaune_ptr_eco1,wire_length_um,278393
