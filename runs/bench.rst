@@ -169,3 +169,67 @@ hazard run               BENCH PASS   BENCH PASS
 ======================== ============ ==========
 
 The other ten runs, coverage and mutants were not run at two converters.
+
+Release 1.2: the 28-bit epoch
+-----------------------------
+
+Release 1.2's model and testbench patches (``eco/model.patch``,
+``eco/tb.patch``) take the model and the bench to 28-bit epochs and the new
+refill rule, and add a directed bench, ``tb/epoch_tb.sv`` in the patched
+copy. Sign-off's ECO configuration runs the patched bench's twelve runs,
+coverage and mutants on the patched RTL, and run final_4 gave the same
+figures as release 1.1: lines 100%, 269 of 271 branches, mutants 27 of 30
+(90%, one proved equivalent) over all modules and 19 of 20 (95%) in control
+logic, with the same survivors 8, 9, 11 and 90.
+
+None of the twelve runs reaches 2^24 epochs, which take 2^32 core cycles, so
+they cannot tell the 1.2 rule from 1.1's. The directed bench presets the
+epoch counter instead, by a hierarchical name: on the RTL it writes
+``dut.u_order_path.u_ingress.epoch_count`` between two of its own
+increments, and on a gate netlist (define ``EPOCH_GATES``) it forces the D
+pin of each counter flop over one clock edge. Sign-off's own simulations
+cannot take that preset: its bench may not reach inside the design, and its
+gate simulation and mutants run flattened copies whose names differ. So the
+directed bench is the project's own, in ``tests/eco1_epoch.mk``, and it
+runs on the patched RTL (Verilator), on a gate netlist (the simulator of
+``tools/gate_sim.mk``) and on two copies made to fail. Its 30 cases check
+every record against the model and against the rule computed in the bench:
+
+- idle sessions at 2^24, 2^24 + 1, + 2 and + 3, 2^27 + 2 and just under
+  2^24 epochs, with rate shifts 0, 1, 2 and 15;
+- forwarding of configurations and orders at distances 1 to 3 across 2^24;
+- the counter's wrap at 2^28, with the short bucket of the window after it
+  and a session whose order falls just under 2^28;
+- crossings of 0x40000 and 0x8000000, which catch a counter bit held;
+- token bank 1, a last epoch whose high bits are set, and two sessions
+  that share a table address in the two banks;
+- the hand-over of a rejected order's bucket across the wrap, and a control
+  four cycles later, which the bench checks against its own rule, because
+  the model refills from the stored entry.
+
+======================================================= =========================================================
+run                                                     result (run final_4's build)
+======================================================= =========================================================
+``eco1-epoch``, patched RTL                             PASS, 30 cases
+``eco1-epoch-gates``, the ECO's final netlist           PASS
+``eco1-epoch-1-1``, release 1.1's RTL                   FAIL, 33 records in six cases (all at 2^24 or more)
+``eco1-epoch-gates``, release 1.1's final netlist       FAIL, the same 33 records in the same six cases
+``eco1-epoch-mutant90``, epoch bit 17 held at 1         mutant caught, 9 records in five cases
+======================================================= =========================================================
+
+Mutant 90 of sign-off's draw (bit 17 of the epoch counter held at 1) is
+therefore reachable now, but only by the directed bench, so sign-off still
+counts it as a survivor. The directed bench on release 1.1's RTL is expected
+to fail, and it is not part of CI.
+
+The refill proof (``tests/eco1_formal.mk``, SymbiYosys with z3) proves by
+k-induction, on the patched ``risk_check`` alone, that the count written
+back for a rejected order equals the rule for every stored word with T <= B
+and every pair of 28-bit epochs, with no forwarding in the three older
+messages. T <= B holds because a configuration with tokens above burst is
+rejected and initialization writes zeros; the proof assumes it. With the
+fill test on elapsed bits 27 to 25 in place of 27 to 24 the proof fails with
+a counterexample at D = 0x1000400, T = 0, B = 0x8000, R = 0, where 0x400
+tokens were written for the burst. Accepted orders, the forwarded step and
+the written epoch are not in the proof; the epoch bench and the equivalence
+of the ECO netlist with the patched RTL cover them.
