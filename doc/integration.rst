@@ -4,11 +4,13 @@ Beaune-PTR integration notes
 Beaune-PTR is one flat hard block, ``beaune_ptr``, placed once on the chip
 between the host order queue and the TCP offload engine, with the 25G MAC's
 market data coming in from the west. The port behaviour is in the Beaune-PTR
-interface document. Figures marked (release 1.1) come from the release run,
-a whole sign-off of a clean build of commit 8f7f27c, whose figures equal
-those of run final_3. Release 1.1 has the RTL of release 1.0 (commit
-0a77c19) and the same ports, outline and budgets; its chains, clock tree and
-hold repair differ.
+interface document. Figures marked (release 1.2) come from the release run
+of the ECO layout, a whole sign-off of a clean build of commit 66b44f0, whose
+figures equal those of run final_4. Release 1.2 is a functional ECO on the
+routed layout of release 1.1 (commit 8f7f27c) that widens the token epoch to
+28 bits. It keeps release 1.1's ports, pins, outline, budgets, placement and
+clock tree, and adds 16 flops to two of its chains. The hand-off views are
+those of the ECO layout.
 
 Placement and bumps
 -------------------
@@ -67,8 +69,8 @@ The budgets were timed with a ``BUFx4_ASAP7_75t_R`` driving every input and
 Their paths to the first synchronizer stages are bounded at 1.0 ns, without
 clock latency, as are the crossings between the clocks.
 
-At sign-off the core clock meets setup at SS with +66.6 ps in function and
-+711.6 ps in shift, and hold at FF with +9.7 ps (release 1.1). The worst hold
+At sign-off the core clock meets setup at SS with +76.2 ps in function and
++711.6 ps in shift, and hold at FF with +9.6 ps (release 1.2). The worst hold
 path runs from ``scan_in[3]`` into the scan input of the first flop of its
 chain, and the worst setup path lies inside a decimal converter, so neither
 rests on the macro view. Hold inside the chip can read a few picoseconds
@@ -84,19 +86,19 @@ each corner, and the project's clock check reads the latest arrival at any
 register or macro clock pin with the 5% late derate and the skew without
 derates.
 
-All figures in this table are from the release run (release 1.1).
+All figures in this table are from the release run (release 1.2).
 
 ====== ================ ================ ========== ================ ================
 corner core_clk mean at core_clk latest  core_clk   feed_clk mean at feed_clk latest
        port registers   arrival, derated skew       port registers   arrival, derated
 ====== ================ ================ ========== ================ ================
 SS     237.7 ps         272.1 ps         70.7 ps    135.5 ps         151.1 ps
-TT     185.5 ps         211.6 ps         52.7 ps    100.7 ps         114.7 ps
-FF     156.1 ps         177.2 ps         41.2 ps    81.3 ps          94.2 ps
+TT     185.5 ps         211.6 ps         52.6 ps    100.7 ps         114.7 ps
+FF     156.1 ps         177.2 ps         41.3 ps    81.3 ps          94.2 ps
 ====== ================ ================ ========== ================ ================
 
-The port registers lie within 11.0 ps of the core mean and 3.0 ps of the feed
-mean at every corner (release 1.1). The macro clock pins arrive ahead of the
+The port registers lie within 11.1 ps of the core mean and 3.0 ps of the feed
+mean at every corner (release 1.2). The macro clock pins arrive ahead of the
 registers on purpose, by about 30 ps at SS, 20 ps at TT and 12 ps at FF
 (Beaune-PTR specification, Clock tree), so they are the earliest core sinks
 and most of the skew, which rests on the macro's typical view and is an
@@ -139,7 +141,7 @@ Test
 
 Scan is full scan with clock gating. ``test_mode`` takes the reset pins past
 their synchronizers and holds every clock gate open, and ``scan_en`` selects
-the scan input of every flop. The 20 chains hold 8,174 flops (release 1.1),
+the scan input of every flop. The 20 chains hold 8,190 flops (release 1.2),
 each chain on one clock, so no lockup latches are needed. A chain marked as inverting
 delivers its pattern inverted at ``scan_out``.
 
@@ -149,7 +151,7 @@ chains  clock        edge   flops inverting
 0       ``feed_clk`` west   410   no
 1       ``feed_clk`` west   401   yes
 2       ``feed_clk`` west   454   no
-3       ``core_clk`` south  389   yes
+3       ``core_clk`` south  401   yes
 4       ``core_clk`` south  377   yes
 5       ``core_clk`` south  374   no
 6       ``core_clk`` south  458   no
@@ -164,12 +166,16 @@ chains  clock        edge   flops inverting
 15      ``core_clk`` south  377   yes
 16      ``core_clk`` south  482   no
 17      ``core_clk`` south  364   no
-18      ``core_clk`` south  381   yes
+18      ``core_clk`` south  385   yes
 19      ``core_clk`` south  393   yes
 ======= ============ ====== ===== ==========
 
 The lengths and polarities are from the chain trace of the final netlist
-(release 1.1), which the project's shift simulation confirmed chain by chain.
+(release 1.2), which the project's shift simulation confirmed chain by chain.
+Release 1.2's ECO put 12 new flops on chain 3 and four on chain 18, each
+just ahead of a register of the same name, and changed no polarity, so a
+tester program of release 1.1 fits release 1.2 only with those chains'
+patterns lengthened.
 The chains were stitched again in the order of the clock tree, so they
 differ from release 1.0's in order, length (364 to 486 flops, against 405 to
 422) and polarity, and a tester program of release 1.0 does not fit release
@@ -195,13 +201,13 @@ are not kept, so a core reset must follow test.
 Power
 -----
 
-The block draws 89.3 mW (release 1.1) at TT in functional mode on the
+The block draws 89.3 mW (release 1.2) at TT in functional mode on the
 activity of the bench's workload run, 1,200 accepted two-beat orders back to back with
 live market data and then a rejected burst. The figure is an estimate,
-because 72.9 mW (release 1.1) of it is the macros, which have a typical view only
+because 72.9 mW (release 1.2) of it is the macros, which have a typical view only
 and are assumed to draw 2 mW each on top of their Liberty. The activity comes
 from a simulation without cell delays, so glitch power is left out. Without
-the macros the block draws 16.37 mW (release 1.0: 16.55 mW).
+the macros the block draws 16.41 mW (release 1.1: 16.37 mW).
 
 The grid is designed for 110 mW with the text macros at full rate, an
 estimate for the same reason. The M1 and M2 rails follow the rows, M5 straps
@@ -211,7 +217,7 @@ under a pad of its net takes a feed point there, including the VDD pads at
 y = 130 um that hang 3 um over the north edge.
 
 Sign-off reads the static drop at TT (0.7 V) with ideal supplies at those feed
-points, 1.87% (13.1 mV) on VDD and 1.67% (11.7 mV) on VSS (release 1.1).
+points, 1.87% (13.1 mV) on VDD (release 1.2).
 These are estimates, since they rest on the macro power. The block's limit is
 2.5% of the supply a rail (17.5 mV). The chip's drop from its supplies to the
 bumps adds to the block's, so the block takes 2.5% a rail of the chip's drop
@@ -220,9 +226,9 @@ budget for itself, and the chip's own grid must fit in the rest.
 Hand-off views
 --------------
 
-``make views`` writes the hand-off views of the final layout into
-``build/beaune_ptr/views``, and ``make signoff`` builds them from a clean
-checkout.
+``make eco1-views`` writes the hand-off views of the ECO layout into
+``build/eco1/views``, and ``make signoff`` builds them from a clean
+checkout. ``make views`` writes release 1.1's into ``build/beaune_ptr/views``.
 
 ========================================= =====================================================
 file                                      contents
@@ -266,7 +272,7 @@ against the routed block with sign-off's extraction. On the views of the
 release run every port group's worst setup and hold slack and the clock
 insertion agreed within 5.5 ps at every corner in the functional models, and
 every chain's scan ports and the insertion within 5.1 ps in the shift models
-(release 1.1). The views record gives the tables.
+(release 1.2). The views record gives the tables.
 
 The GDS's macro cells are empty, as the kit ships no layout for them, and
 the chip's merge must add the macro layout if its foundry flow has one.
@@ -274,16 +280,18 @@ the chip's merge must add the macro layout if its foundry flow has one.
 Known limitations
 -----------------
 
-- Token refill window. The refill counts epochs modulo 2^24, about 4.29 s at
-  1.0 GHz. A session whose bucket was last written just over a whole multiple
-  of that before its next order gets too little refill, for
-  W = ceil((B - T) / 2^R) epochs of 256 ns after each multiple (at most
-  65,535 epochs, 16.8 ms). Its orders can then be rejected for tokens where a
-  full bucket would accept them, and none is ever wrongly accepted. The first
-  order is rejected outright when the bucket was left empty and the order
-  falls in the first epoch of the window, 256 ns wide. There is no RTL change
-  for it in this release. The Beaune-PTR interface, Token refill, gives the
-  formula, a worked example and what the host can do about it.
+- Token refill window. Release 1.2 counts epochs modulo 2^28, about 68.7 s
+  at 1.0 GHz, and fills the bucket once 2^24 epochs have passed. A session
+  whose bucket was last written just over a whole multiple of 2^28 epochs
+  before its next order gets too little refill, for W = ceil((B - T) / 2^R)
+  epochs of 256 ns after each multiple (at most 65,535 epochs, 16.8 ms). Its
+  orders can then be rejected for tokens where a full bucket would accept
+  them, and none is ever wrongly accepted. The first order is rejected
+  outright when the bucket was left empty and the order falls in the first
+  epoch of the window, 256 ns wide. The host must refresh an idle session
+  within every 68.7 s (release 1.1: 4.29 s). The Beaune-PTR interface, Token
+  refill, gives the formula, a worked example, the refresh rule and the
+  hand-over of a rejected order's bucket, and release 1.1's rule.
 - Macro model. The kit's ``fakeregfile_128x64`` has a typical Liberty view
   only, no usable simulation model and no layout. Every slow- and fast-corner
   figure of a path into or out of a macro, the hold at the macro inputs, the
@@ -295,20 +303,21 @@ Known limitations
   not have any vias``, before any wire is judged. V9 and Pad stay in the
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
-  violation, and its opens and shorts check no fault (release 1.1). Sign-off's
+  violation, and its opens and shorts check no fault (release 1.2, and
+  release 1.1's layout). Both sign-off configurations carry the row. Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 
 - Clock skew margin. The macro clock pins lead the registers on purpose, so
   the skew over every register and macro clock pin is 70.7 ps at SS without
-  derates (release 1.1), about 9 ps under the 80 ps limit. The registers
+  derates (release 1.2), about 9 ps under the 80 ps limit. The registers
   alone lie within 25.3 ps.
 - Longer chains. The chains hold 364 to 486 flops (405 to 422 in release
   1.0), so a pattern takes about 15% more shift cycles, and release 1.0's test
   programs do not fit.
 - Delay cells. Hold repair uses the kit's delay cells (``HB1xp67`` to
   ``HB4xp67``). The worst slew in the block is on one of them, 270 ps against
-  the 320 ps limit at SS, with 14.6 fF against 23.0 fF (release 1.1).
+  the 320 ps limit at SS, with 14.6 fF against 23.0 fF (release 1.2).
 - Shift timing behind the clock gates. With ``SE`` held at 1 in shift mode,
   the layout timer passes no rising edge through the kit's clock gate, so
   the flow's hold repair does not see the scan inputs of the registers behind
@@ -327,9 +336,9 @@ Not checked
 -----------
 
 - Antenna rules, which the kit lacks.
-- DRC markers of the 12 rules that stock blocks also break, 31,876 markers
-  (release 1.1), which are not judged. The deck ran on 52 of the die's 260
-  windows (release 1.1).
+- DRC markers of the 12 rules that stock blocks also break, 32,408 markers
+  (release 1.2), which are not judged. The deck ran on 52 of the die's 260
+  windows (release 1.2).
 - The macros' own layout, DRC and LVS, since the macros have no layout. The
   kit has no LVS deck, so LVS traced the metal and vias to the cells' pins
   and extracted no device.
@@ -344,17 +353,27 @@ Not checked
 - Fanout, which neither the Liberty nor the constraints limit.
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's
-  comparison of the netlist with the RTL, 104 of 28,431 compare points rest
-  on 20,000 random cycles instead of a proof (release 1.1).
+  comparison of the netlist with the RTL, 104 of 28,479 compare points rest
+  on 20,000 random cycles instead of a proof, all bits of the decoder's
+  product registers (run final_4 and the release bars). The release run's
+  ``make signoff``, on a busier machine, left 121, nine of them bits of the
+  risk stage's result registers. The project's own equivalence check
+  proves the whole netlist.
 - Test coverage. No test patterns were generated and no fault coverage is
   known, and the macros have no memory test.
 - Crossings beyond their structure. Sign-off's crossing check did not search
   the shift mode and leaves Gray coding, pulse widths and data stability to
   the bench.
-- The token refill window. No bench run reaches 2^24 epochs, the reference
-  model uses the same modulo formula, and the mutant that holds bit 17 of the
-  epoch counter at 1 survives.
+- The token refill rule in sign-off's own simulations. Sign-off's bench, gate
+  simulation and mutants run the patched bench, which reaches no 2^24
+  epochs, so the mutant that holds bit 17 of the epoch counter at 1 still
+  survives there. The project's directed epoch bench presets the counter
+  through a hierarchical name, which sign-off's simulations cannot take, and
+  catches that mutant on the patched RTL. It ran on the patched RTL and on
+  the ECO's final netlist, and the refill proof and the ECO netlist's
+  equivalence cover the rest. The reference model refills from the stored
+  entry and does not model the hand-over of a rejected order's bucket.
 - Reset with traffic in the four-state run, which covers reset with idle
   inputs only.
 - Two branches of the reset synchronizer, which the bench does not reach
-  (269 of 271 branches, release 1.1).
+  (269 of 271 branches, release 1.2).

@@ -27,3 +27,4 @@ eco1_aim_45_routed,functional ECO to routed edit (flow timer only); routed repai
 eco1_names,functional ECO to routed edit; new register names unescaped; sign-off extraction failed on 39 nets; not kept,+58.9 func SS (flow),0,+12.2 (FF flow),not read,0 (router),24147 core
 eco1,functional ECO to GDS and whole ECO sign-off at 4bea459 with its except list (OPEN: routing tool row; record not yet written),+76.2 func SS / +711.6 shift SS,0,+9.6 (FF),0,0 (32408 stock markers not judged),24147 core / 5897 cells
 final_4,whole sign-off of both layouts at 0741867 (both OPEN: routing tool row; 10 of 10 own checks each),+66.6 (1.1) / +76.2 (ECO) func SS; +711.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) (FF),0,0 (31876 / 32408 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) cells
+release_1_2,whole sign-off of both layouts (both OPEN: routing tool row; 10 of 10 own checks each) and release bars on both (FAIL: routing) at 66b44f0,+66.6 (1.1) / +76.2 (ECO) func SS; +711.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) (FF),0,0 (31876 / 32408 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) cells

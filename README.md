@@ -10,32 +10,39 @@ parser on its own clock keeps each symbol's reference price and collar band
 current. The block runs at 1.0 GHz on ASAP7 with the metal stack cut at M7,
 as one flat level, `beaune_ptr`, with 24 SRAM macros.
 
-![Routed layout of release 1.1, run final_3](runs/beaune_ptr_final.png)
+![Routed layout of release 1.2, the ECO layout of run final_4](runs/beaune_ptr_eco1_final.png)
 
 ## Releases
 
 | release | commit | records | what changed |
 |---|---|---|---|
+| 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
 | 1.1 | 8f7f27c | runs/release_1_1.rst, runs/final_3.rst | chains stitched again in clock-tree order, macro clock branch of its own, delay cells for hold repair: 1,322 hold buffers instead of 5,542 |
 | 1.0 | 0a77c19 | runs/release_1_0.rst, runs/final_2.rst | first release |
 
-Each release is built from its own commit with `make signoff`. Release 1.0
-was built so for its release run, and nothing in its commit has changed
-since. The RTL is the same in both.
+Release 1.2 keeps release 1.1's RTL, model, testbench and flow as they are,
+so `make` still builds release 1.1's layout. Its RTL, model and testbench
+changes are patches in eco/, which make applies to copies under
+build/eco1, and the ECO is a scripted stage on release 1.1's routed
+database (runs/eco1.rst). `make signoff` builds both layouts and signs off
+both, each with its own configuration: signoff/beaune_ptr.toml for release
+1.1's layout and signoff/beaune_ptr_eco1.toml for the ECO layout. The
+hand-off views come from the ECO layout (build/eco1/views).
 
 ## Targets and results
 
-This is release 1.1, built from commit 8f7f27c, and the figures below come
-from its release run (runs/release_1_1.rst). `make signoff` on a clean
-checkout of that commit gave SIGNOFF OPEN: 28 checks passed, and
-the router's rule check stayed open on a fault of the sign-off command. All
-ten of the project's own checks passed. Sign-off's release bars (`signoff run
---release`), under which nothing may be open, then gave SIGNOFF FAIL on
-that same item. The design is therefore **not signed off**. The release
-run's figures equal those of run final_3 (runs/final_3.rst), whose record
-compares them with release 1.0. The records, the integration notes and this
-README were brought up to release 1.1 in later commits, which change
-documents only.
+This is release 1.2, built from commit 66b44f0, and the figures below come
+from its release run (runs/release_1_2.rst), on the ECO layout. `make
+signoff` on a clean checkout of that commit gave SIGNOFF OPEN on both
+configurations: 28 checks passed on release 1.1's layout and 29 on the ECO
+layout, and on each the router's rule check stayed open on a fault of the
+sign-off command. All ten of the project's own checks passed on each layout.
+Sign-off's release bars (`signoff run --release`), under which nothing may
+be open, then gave SIGNOFF FAIL on that same item on each configuration.
+The design is therefore **not signed off**. The release run's figures equal
+those of run final_4 (runs/final_4.rst), and the ECO record compares them
+with release 1.1. The records, the integration notes and this README were
+brought up to release 1.2 in later commits, which change documents only.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
@@ -43,57 +50,69 @@ path into or out of a macro, the hold at the macro inputs, the macro power
 (2 mW assumed for each macro on top of its Liberty) and the static drop that
 rests on it are estimates.
 
-| target | limit | release 1.1 | release 1.0 |
+| target | limit | release 1.2 | release 1.1 |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | met, +66.6 ps (shift +711.6 ps) | +55.7 ps (shift +703.9 ps) |
-| hold at SS, TT and FF | 0 ps | met, +9.7 ps at FF | +6.8 ps at FF |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
+| hold at SS, TT and FF | 0 ps | met, +9.6 ps at FF | +9.7 ps at FF |
 | feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 1.0 ns) | met |
-| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of 364 to 486 flops | 405 to 422 flops |
-| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 273.5 ps, 43.0 ps |
-| SLVT share of cells | at most 35% | 0.98% | 1.14% |
+| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of 364 to 486 flops | same |
+| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
+| SLVT share of cells | at most 35% | 1.77% | 0.98% |
 | outline | 1.6:1, 48% utilization, fixed at RTL freeze | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
-| placed instances | about 41,000 (corrected plan) | 36,878 | 41,201 |
-| hold buffers | none set; recovered in 1.1 | 1,322, 97 um2 | 5,542, 465 um2 |
-| cell area | none set | 5,874.4 um2 | 6,230.2 um2 |
+| placed instances | about 37,000 (corrected plan) | 37,073 | 36,878 |
+| ECO size | goals set before the first ECO layout | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
+| cell area | none set | 5,896.6 um2 | 5,874.4 um2 |
 | routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | same |
 | M6 and M7 tracks left to signals | at least 65% | 74.2%, 72.1% | same |
-| static IR drop | at most 2.5% a rail | 1.87% VDD, 1.67% VSS at 89.3 mW (est.) | 1.71%, 1.83% at 89.5 mW |
-| power without the macros, TT | none set | 16.37 mW | 16.55 mW |
+| static IR drop | at most 2.5% a rail | 1.87% VDD at 89.3 mW (est.) | same |
+| power without the macros, TT | none set | 16.41 mW | 16.37 mW |
 | converter cycles per order | at most 8 | 8 (4 converters, 2 cycles an order) | same |
 | cycles per decision | at most 1 | 1 | same |
 | decision latency | at most 7 cycles | 6 | same |
+| token refill window | none set | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
 | DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | same |
-| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean; functional models within 5.5 ps and shift models within 5.1 ps of the routed block | functional models only, within 6.5 ps |
+| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | same |
 
 The planned size was first estimated at about 50,000 placed instances. The
 first routed layout (run final_1, 41,245) showed that estimate to be wrong,
-and the plan is about 41,000 with four converters, the most that the
-architecture accepts. Release 1.1 places 36,878, because hold repair needs
-about 4,200 fewer buffers; the plan and its ceiling of 82,000 stay. The
-design is neither padded nor cut for the count.
+and the plan was corrected to about 41,000, then to about 37,000 from
+release 1.1's layout (36,878), with a ceiling of 74,000. Four converters are
+the most that the architecture accepts, and the design is neither padded nor
+cut for the count.
 
 ## Closed and open
 
-Closed: function (bench, coverage, mutants, gate-level runs), equivalence,
-crossings, timing in both modes at every corner, clocks, electrical rules,
-placement, grid, power, static drop, DRC and LVS, the outline goals, and the
-project's own checks, the hand-off views' read-back and the equivalence of
-the final netlist among them, listed in runs/release_1_1.rst.
+Closed on both layouts: function (bench, coverage, mutants, gate-level
+runs), equivalence, crossings, timing in both modes at every corner,
+clocks, electrical rules, placement, grid, power, static drop, DRC and LVS,
+the outline goals, and the project's own checks, the hand-off views'
+read-back and the equivalence of the final netlist among them. On the ECO
+layout also the frozen items of release 1.1's layout (ports, pins, pin
+order, outline, placement and clock tree, with the swept cells and the new
+flops as listed exceptions) and the ECO's size goals. The new refill rule is
+covered by the directed epoch bench (which fails on release 1.1 and on epoch
+bit 17 held at 1), a proof of the refill for every stored word and epoch
+pair, and the ECO netlist's equivalence with the patched RTL.
 
-Open: the router rule check inside the sign-off command. Its script starts
-the router with the technology's top routing layer, Pad, although the limits
-set M7, and the router stops while reading the technology with "V9 does not
-have any vias", before any wire is judged. V9 and Pad stay in the
-seven-layer technology because the specification removes only M8, M9, V7 and
-V8. The flow router's own rule check, opens and shorts on the final layout
-stand in and find nothing, but the row stays open in signoff/pending, and
-while it stands the design is not signed off. Sign-off's other routing
-items (opens, shorts, wires outside the die, nothing above M7) pass.
+Open: the router rule check inside the sign-off command, on both
+configurations. Its script starts the router with the technology's top
+routing layer, Pad, although the limits set M7, and the router stops while
+reading the technology with "V9 does not have any vias", before any wire is
+judged. V9 and Pad stay in the seven-layer technology because the
+specification removes only M8, M9, V7 and V8. The flow router's own rule
+check, opens and shorts on the final layouts stand in and find nothing, but
+the rows stay open in signoff/pending, and while they stand the design is
+not signed off. Sign-off's other routing items (opens, shorts, wires outside
+the die, nothing above M7) pass.
 
-Thin margins: the clock skew over every register and macro pin is 70.7 ps
-against 80 ps, because the macro pins lead on purpose; hold at FF passes by
-9.7 ps; and the block has not been timed flat inside the chip. What was not
-checked is listed in the integration notes.
+Not reached by sign-off's own simulations: sign-off's bench, gate
+simulation and mutants run the patched bench, which does not reach 2^24
+epochs, so they do not see the new rule; the project's directed epoch bench
+does, with a counter preset that only the project's own simulations can
+take. Thin margins: the clock skew over every register and macro pin is
+close to its 80 ps limit, because the macro pins lead on purpose; hold at
+FF passes by 9.6 ps; and the block has not been timed flat inside the chip.
+What was not checked is listed in the integration notes.
 
 ## Using the repository
 
@@ -106,13 +125,18 @@ checks, the bench at two converters, then the flow through placement and
 scan stitching with the equivalence check against the RTL, the sign-off
 command's early checks on the placed layout and the floorplan check, then
 builds the final layout and runs the equivalence check, the chain trace and
-the shift simulation on its netlist, and prints how many of these steps
-passed (about 20 minutes). `make signoff` builds everything from
-a clean checkout to GDS and the hand-off views and runs the whole sign-off
-and the project's own checks. `make views` writes the abstract, a timing
-model for each mode and corner, the netlist, the parasitics and the
-constraints of both modes into build/beaune_ptr/views. `make hold-buffers`
-counts the hold buffers of each back-end stage by the pins that they end on.
+the shift simulation on its netlist. For release 1.2 it then runs the
+sign-off command's lock, design, bench, coverage and mutant checks on the
+patched copies, the directed epoch bench, the refill proof and its failure
+on a wrong threshold, and the ECO's endpoint comparison, and prints how many
+of these steps passed (about 20 minutes). `make signoff` builds both
+layouts from a clean checkout to GDS and their views and runs both whole
+sign-offs and the project's own checks on each. `make eco1-views` writes the
+hand-off views of the ECO layout (the abstract, a timing model for each mode
+and corner, the netlist, the parasitics and the constraints of both modes)
+into build/eco1/views, and `make views` those of release 1.1's layout into
+build/beaune_ptr/views. `make hold-buffers` counts the hold buffers of each
+back-end stage of release 1.1's layout by the pins that they end on.
 
 The project needs the machine's sign-off command `signoff`, and the open
 tools Verilator, OpenROAD and KLayout with the ASAP7 platform under
@@ -124,11 +148,12 @@ step that each runs.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/ | the reference model, and models of the macro and the clock gate cell |
-| tb/, tests/ | the testbench and its make include for the two-converter run |
+| tb/, tests/ | the testbench, its make include for the two-converter run, and release 1.2's directed epoch bench and refill proof targets |
+| eco/ | release 1.2: the RTL, model and testbench patches, the ECO's endpoint comparison, layout steps and make include, its design description and refill proof |
 | constraints/ | the `func` and `shift` modes |
 | flow/ | the technology script, the flow library and the block's setup, floorplan, grid, clock and ECO files |
 | scripts/ | the project's own checks and report scripts |
-| signoff/ | the sign-off configuration, the locked limits and the open items |
+| signoff/ | the sign-off configurations of both layouts, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, review tables |
 | runs/ | run table, run records and pictures |
 
@@ -136,4 +161,6 @@ step that each runs.
 
 The RTL is frozen at commit 86b79f3, the last change to rtl/. The outline given
 above is fixed with it. Any later RTL change needs a reason from a report, a
-review or a failing test.
+review or a failing test. Release 1.2's change, for the token refill window
+that the review of the first whole sign-off found (design review, third
+table, F3), is the patch eco/rtl.patch, and rtl/ itself is unchanged.
