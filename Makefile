@@ -24,8 +24,14 @@ FORCE:
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_DEPS := $(RTL_FILES) rtl/beaune_ptr_config.vh
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS)
-FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef
+RTL_INCLUDE ?= rtl
+# A speed grade builds with its own constraints and settings (grade/grade.mk);
+# the 1.0 GHz grade's are the defaults.
+GRADE_SETUP ?=
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS) FUNC_SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	$(if $(GRADE_SETUP),GRADE_SETUP=$(GRADE_SETUP))
+FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef \
+	$(GRADE_SETUP)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: all ci ci-function hold-buffers picture tech synth size floorplan grid scan place stitch ci-flow equivalence early \
@@ -65,7 +71,7 @@ $(TECH_DIR)/asap7_tech_7m.lef: $(call stamp,flow/tech/make_tech.tcl)
 synth: $(SYNTH_DIR)/synth.v
 $(SYNTH_DIR)/synth.v: $(call stamp,tools/synth.tcl $(SDC) $(RTL_DEPS))
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC) rtl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(SYNTH_DIR) $(PLATFORM_DIR) $(SDC) $(RTL_INCLUDE) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 
 # Size projection for both converter counts, from a copy of the RTL
@@ -162,6 +168,7 @@ check-floorplan: export DEF = $(RESULTS)/3_2_stitch.def
 check-floorplan: export TECH_DIR := $(TECH_DIR)
 check-floorplan: export PLATFORM_DIR := $(PLATFORM_DIR)
 check-floorplan: export SYNTH_CELLS = $(SYNTH_DIR)/cells.rpt
+check-floorplan: export FUNC_SDC := $(SDC)
 
 # After CI: repair after placement, then global route
 repair: $(RESULTS)/3_3_repair.odb
@@ -208,3 +215,4 @@ include tests/converters.mk
 include eco/eco.mk
 include tests/eco1_formal.mk
 include tests/eco1_epoch.mk
+include grade/grade.mk

@@ -5,7 +5,7 @@
 BACKEND_THREADS := 4
 KIT_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 VIEWS := $(RESULTS)/views
-MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+MODE_SDCS := $(SDC) $(SHIFT_SDC)
 
 .PHONY: cts scan-order post-cts detail-route eco finish gds views signoff
 
@@ -64,14 +64,15 @@ $(RESULTS)/6_final.gds: $(call stamp,flow/gds/merge_gds.py $(RESULTS)/6_final.od
 # extractor with the kit's rules gave 177 ps of insertion where sign-off's
 # wires give 266 ps, because sign-off takes the kit's own, higher wire
 # resistance.
-SIGNOFF_PARASITICS := build/signoff/$(DESIGN)/parasitics
+SIGNOFF_NAME ?= $(DESIGN)
+SIGNOFF_PARASITICS := build/signoff/$(SIGNOFF_NAME)/parasitics
 SIGNOFF_SPEF := $(SIGNOFF_PARASITICS)/SS.spef
-VIEW_EXTRACTION := build/signoff/$(DESIGN)_views
+VIEW_EXTRACTION := build/signoff/$(SIGNOFF_NAME)_views
 VIEW_PARASITICS := $(VIEW_EXTRACTION)/parasitics
 VIEW_SPEFS := $(foreach corner,SS TT FF,$(VIEW_PARASITICS)/$(corner).spef)
 
-$(VIEW_SPEFS) &: $(call stamp,$(RESULTS)/6_final.def signoff/$(DESIGN).toml)
-	signoff run signoff/$(DESIGN).toml --only parasitics -j $(BACKEND_THREADS) --out $(VIEW_EXTRACTION) \
+$(VIEW_SPEFS) &: $(call stamp,$(RESULTS)/6_final.def signoff/$(SIGNOFF_NAME).toml)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics -j $(BACKEND_THREADS) --out $(VIEW_EXTRACTION) \
 		> $(RESULTS)/views_extraction.log 2>&1 || (tail -20 $(RESULTS)/views_extraction.log; exit 1)
 	@for spef in $(VIEW_SPEFS); do test -s $$spef || { echo "FAIL views: sign-off's extraction wrote no $$spef"; exit 1; }; done
 

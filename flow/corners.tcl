@@ -3,8 +3,6 @@
 # views and give each corner a scene. The macro has a typical view only, and
 # every scene takes that one.
 
-set shift_sdc_file constraints/shift.sdc
-
 proc corner_libraries {corner} {
     global lib_dir macro_master
     set files {}

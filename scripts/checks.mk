@@ -11,7 +11,10 @@ include tools/gate_sim.mk
 
 CHECK_DIR := $(RESULTS)/checks
 CHECK_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
-CHECK_ENV := TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN)
+# Constraints of both modes: the 1.0 GHz grade's unless a speed grade names its own
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+CHECK_ENV := TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 # Inputs
 # The layout checks read the final layout unless given another one, for
@@ -19,7 +22,7 @@ CHECK_ENV := TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DES
 LAYOUT_DEF ?= $(RESULTS)/6_final.def
 LAYOUT_GDS ?= $(RESULTS)/6_final.gds
 CLOCK_PARASITICS ?= extract
-CLOCK_MODES ?= func:constraints/func.sdc shift:constraints/shift.sdc
+CLOCK_MODES ?= func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 # The chains are stitched again in clock-tree order after the tree, so the
 # scan checks read the final netlist.
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
@@ -111,7 +114,7 @@ check-clock-tree: | $(CHECK_DIR)
 
 # Scan chains traced through the stitched netlist
 check-scan-chains: | $(CHECK_DIR)
-	@$(CHECK_ENV) SCAN_NETLIST=$(SCAN_NETLIST) MAX_CHAIN_FLOPS=$(MAX_CHAIN_FLOPS) SCAN_SDC=constraints/func.sdc \
+	@$(CHECK_ENV) SCAN_NETLIST=$(SCAN_NETLIST) MAX_CHAIN_FLOPS=$(MAX_CHAIN_FLOPS) SCAN_SDC=$(FUNC_SDC) \
 		CHAIN_TABLE=$(CHECK_DIR)/scan_chains.tsv \
 		$(CHECK_OPENROAD) scripts/check_scan_chains.tcl > $(CHECK_DIR)/scan_chains.log 2>&1; \
 	status=$$?; $(call verdict,scan-chains,$(CHECK_DIR)/scan_chains.log,$$status)
@@ -125,7 +128,7 @@ $(CHECK_DIR)/cells.v: scripts/cell_models.tcl | $(CHECK_DIR)
 # on its own.
 check-scan-shift: $(CHECK_DIR)/cells.v
 	@rm -f $(CHECK_DIR)/scan_shift_chains.tsv; \
-	$(CHECK_ENV) SCAN_NETLIST=$(SCAN_NETLIST) MAX_CHAIN_FLOPS=$(MAX_CHAIN_FLOPS) SCAN_SDC=constraints/func.sdc \
+	$(CHECK_ENV) SCAN_NETLIST=$(SCAN_NETLIST) MAX_CHAIN_FLOPS=$(MAX_CHAIN_FLOPS) SCAN_SDC=$(FUNC_SDC) \
 		CHAIN_TABLE=$(CHECK_DIR)/scan_shift_chains.tsv \
 		$(CHECK_OPENROAD) scripts/check_scan_chains.tcl > $(CHECK_DIR)/scan_shift_trace.log 2>&1; \
 	if [ ! -s $(CHECK_DIR)/scan_shift_chains.tsv ]; then \

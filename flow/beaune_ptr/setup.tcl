@@ -1,7 +1,12 @@
 # beaune_ptr layout settings, by stage
 
 set design beaune_ptr
+# Constraints of both modes: the 1.0 GHz grade's, unless the build names a
+# speed grade's own (FUNC_SDC and SHIFT_SDC)
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
+if {[info exists ::env(FUNC_SDC)]} { set sdc_file $::env(FUNC_SDC) }
+if {[info exists ::env(SHIFT_SDC)]} { set shift_sdc_file $::env(SHIFT_SDC) }
 set site asap7sc7p5t
 set macro_master fakeregfile_128x64
 
@@ -60,3 +65,8 @@ set clock_layers M4-M7
 set placement_density 0.62
 set routing_adjustment 0.25
 set m6_routing_adjustment 0.1
+
+# A speed grade's own settings, read last (GRADE_SETUP)
+if {[info exists ::env(GRADE_SETUP)]} {
+    source $::env(GRADE_SETUP)
+}
