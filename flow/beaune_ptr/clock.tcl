@@ -329,13 +329,38 @@ proc balance_taps {{aim ""}} {
 
 # Each buffer takes the size, of branch_buffers, that brings the median
 # arrival at its pins nearest the aim.
+# Whether an instance, at its place and size, lies wholly in one row and
+# overlaps no instance that the legalizer may not move (taps, end caps,
+# macros and the other fixed clock buffers). A fixed buffer that grows past
+# its row's end or onto a tap cannot be legalized.
+proc fits_in_place {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set in_row 0
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {$x0 >= [$r xMin] && $x1 <= [$r xMax] && $y0 >= [$r yMin] && $y1 <= [$r yMax]} { set in_row 1; break }
+    }
+    if {!$in_row} { return 0 }
+    foreach other [$block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+        set o [$other getBBox]
+        if {$x0 < [$o xMax] && [$o xMin] < $x1 && $y0 < [$o yMax] && [$o yMin] < $y1} { return 0 }
+    }
+    return 1
+}
+
 proc size_for_aim {buffers_and_pins aim {cells ""}} {
     if {$cells eq ""} { set cells $::branch_buffers }
     foreach {inst pins} $buffers_and_pins {
         set best_cell [[$inst getMaster] getName]
         set best_gap 1e9
+        set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}}]
         foreach cell $cells {
             $inst swapMaster [[ord::get_db] findMaster $cell]
+            # A fixed buffer takes only a size that fits where it stands
+            if {$fixed && ![fits_in_place $inst]} continue
             estimate_parasitics -placement
             set gap [expr {abs([median_arrival $pins] - $aim)}]
             if {$gap < $best_gap} {
