@@ -45,6 +45,9 @@ set max_skew 80
 # release 1.0, and paths out of them gain what the macros are advanced.
 set macro_advance 45
 
+# A speed grade's own values of the settings above
+grade_values clock
+
 proc clock_net_of_port {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     if {$net eq "NULL"} { error "clock: port $port drives no net" }

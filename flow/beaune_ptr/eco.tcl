@@ -12,3 +12,6 @@ set eco_setup_margin 3
 set eco_hold_margin 12
 set eco_rounds 3
 set eco_route_minutes 60
+
+# A speed grade's own values of the settings above
+grade_values eco

@@ -66,7 +66,17 @@ set placement_density 0.62
 set routing_adjustment 0.25
 set m6_routing_adjustment 0.1
 
-# A speed grade's own settings, read last (GRADE_SETUP)
+# A speed grade's own settings, read last (GRADE_SETUP). It may also give
+# its own values of a stage's settings in grade_settings(PART), a list of
+# names and values, which that part's file applies after its own values by
+# grade_values PART.
+proc grade_values {part} {
+    if {![info exists ::grade_settings($part)]} return
+    foreach {name value} $::grade_settings($part) {
+        set ::$name $value
+        puts "grade: $part setting $name = $value"
+    }
+}
 if {[info exists ::env(GRADE_SETUP)]} {
     source $::env(GRADE_SETUP)
 }
