@@ -29,25 +29,35 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_layout $check $def
-need_file $check $sdc
-read_sdc $sdc
 source $tech_dir/setRC.tcl
 set_cmd_units -time ps
 
+# Parasitics first, so that the constraints' port delays, which count from
+# the registers' mean clock arrival once the tree is built (at_mean_arrival),
+# find that mean on the wires. Before the tree, they count from the ideal edge.
 if {[file isfile $parasitics]} {
-    set_propagated_clock [all_clocks]
     read_spef $parasitics
     set source "SPEF $parasitics, propagated clocks"
+    set ::clock_tree_built 1
 } elseif {$parasitics eq "extract"} {
-    set_propagated_clock [all_clocks]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set source "extracted wires, propagated clocks"
+    set ::clock_tree_built 1
 } elseif {$parasitics eq "placement"} {
-    estimate_parasitics -placement
     set source "placement estimate, ideal clocks"
+    set ::clock_tree_built 0
 } else {
     fail $check "SLACK_PARASITICS is '$parasitics', neither a SPEF file, extract nor placement"
+}
+need_file $check $sdc
+if {$::clock_tree_built} {
+    # The constraints' helper propagates the clocks before it reads arrivals.
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $sdc
+    estimate_parasitics -placement
 }
 
 # Every endpoint's worst setup slack, one line each
