@@ -380,6 +380,116 @@ register of the same name with the next lower bit, on that register's clock
 leaf, so chain 3 grows from 389 to 401 flops and chain 18 from 381 to 385,
 and no chain changes its inversion.
 
+1.1 GHz speed grade
+-------------------
+
+Release 1.3 adds a second speed grade, ``beaune_ptr_1100mhz``: release 1.2's
+block (the 28-bit token epoch) implemented again from synthesis for a core
+clock of 909 ps at SS 0.63 V 100 C. It has the same die, pins and pin order as
+release 1.2's layout, and the same module name and ports, so the chip takes
+either grade in the same slot with the grade's views. Release 1.1's layout
+and the release 1.2 ECO on it are built and signed off as before. The grade's
+limits are the specification's with these differences:
+
+================================ ===================== =====================
+target                           1.0 GHz grade         1.1 GHz grade
+================================ ===================== =====================
+``core_clk`` period (func)       1,000 ps              909 ps
+crossings and reset pins bound   1.0 ns                0.9 ns
+macro power at full rate         2.0 mW each           2.2 mW each
+================================ ===================== =====================
+
+Everything else stands as for 1.0 GHz: uncertainty 30 ps setup and 8 ps
+hold on ``core_clk`` and 80 ps setup on ``feed_clk``, both clocks at 10 ns
+in shift, hold at SS, TT and FF, 350 ps of insertion delay and 80 ps of skew
+at SS, SLVT at most 35% of cells, chains of at most 500 flops, M1 to M7, 65%
+of M6 and M7 tracks to signals, 2.5% static drop per rail, the outline, DRC
+and LVS, at most 74,000 cells, and the bench's cycle figures. The grade's
+own aim is setup at SS of at least +20 ps and hold at FF of at least +5 ps
+at sign-off.
+
+Port budgets stay in ps on the chip's side, so each core port's block side is
+91 ps shorter than in the 1.0 GHz grade. Budgets count from the mean clock
+arrival at the registers:
+
+============================= ===== ========== ============================
+ports                         edge  outside    inside at 909 ps
+============================= ===== ========== ============================
+``ord_tdata``, ``ord_tvalid`` south 400 ps in  509 ps, pin register
+``ord_tready``                south 450 ps out 459 ps, flop
+``ack_ready``                 south 400 ps in  509 ps, output stage load enable
+``ack_data``, ``ack_valid``   south 450 ps out 459 ps, flop
+``tx_tready``                 north 550 ps in  359 ps, output stage load enable
+``tx_*`` outputs              north 550 ps out 359 ps, flop
+``md_*`` (feed clock)         west  1,100 ps   1,460 ps, unchanged
+============================= ===== ========== ============================
+
+At the slow corner one core cycle leaves 909 ps less 30 ps of uncertainty
+and the 5% derate on the path, about 837 ps of cell and wire delay, against
+about 925 ps at 1.0 GHz. The check path stays one cycle from registered read
+data: the read path from the macro through the bank mux and the token refill
+into D, and the U loop, each in one cycle, with no change to the pipeline of
+the risk pipeline section.
+
+Where the grade starts
+~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's routed layout, timed with sign-off's SS extraction, 65
+register endpoints have less than 91 ps of setup slack at 1.0 GHz, so they
+would miss at 909 ps: 38 converter stage registers (worst +64.9 ps), 15 of
+the refilled token count (+71.9 ps), 11 of the decoder's partial products
+(+68.1 ps) and one position update of the check path (+83.9 ps, with the rest
+of the check path from about +104 ps). Those paths were synthesized and
+repaired for 1,000 ps. The grade's own synthesis at 909 ps, in the same
+floorplan and with the same flow, reads +42.8 ps at global route with ideal
+clocks (flow's timer, placement and global-route wires) and +27.6 ps after
+the clock tree and its repair with a 10 ps margin, against +49.7 ps at the
+same stage of release 1.1 at 1,000 ps. Those are the flow's estimates, not
+sign-off figures. The run record of the grade gives each attempt.
+
+Plan
+~~~~
+
+The grade closes by implementation. The RTL changes only where a report
+shows a path that implementation cannot close at 909 ps, as a patch of its
+own after release 1.2's, keeping every cycle figure of the bench.
+
+- Synthesis maps for 909 ps with the grade's constraints, LVT first and SLVT
+  where a path needs it. Repair after placement, after the tree and on the
+  routed wires keeps LVT unless a path misses, so SLVT stays on the few
+  paths that need it. Its share is measured on the final layout against the
+  35% bar and against release 1.2's 1.77%.
+- Sizing: repair after placement and after the tree sizes and buffers for
+  setup with a 10 ps margin, then hold; the routed repair works only on the
+  ends that miss. Before the routed repair, every path group is read, and a
+  group that misses by more than sizing can give is taken back to placement.
+- Placement: the floorplan, macro rows and pins are the 1.0 GHz grade's. The
+  converters sit in the renderer band under the text macros and the check
+  logic in the south band under the check macro pairs, each facing its
+  macros' pin channel. The converters have no macro in their stages; their
+  paths are register to register inside the band. The check path's read
+  data comes down each pair's channel into its D registers at the foot of the
+  channel. If a group misses at placement, that group's cells are placed
+  closer together (a region or padding) before anything else is changed.
+- Clock tree: the same root at the south-west corner, trunk, H-tree and
+  macro branch. The macro clock pins lead the registers' mean by an aim of
+  45 ps in the flow's estimate (29.6 ps at SS on sign-off's extraction in
+  release 1.1). That lead is the one useful skew: it gives the read paths
+  out of the macros (the refilled token count among them) the lead as
+  setup, and the macro inputs part of their 50 ps of hold. It counts in the
+  80 ps skew over every register and macro pin (70.7 ps in release 1.1), so
+  the aim is not raised.
+- Hold at FF: release 1.1's methods, the chains stitched again in the tree's
+  leaf order, the macro clock branch, delay cells for hold repair, and the
+  routed repair on the missed ends with sign-off's extraction. The hold
+  cells are counted by group as in the hold record.
+
+The grade's power is the 1.0 GHz grade's scaled by its clock, about a tenth
+more, and the macros' 2.2 mW each. The grid is unchanged; release 1.2 drops
+1.87% at 1.0 GHz, and a tenth more current gives about 2.1% against the
+2.5% bar. The token epoch advances every 256 core cycles, 232.7 ns at
+1.1 GHz, so 2^24 epochs span about 3.9 s and the 2^28 window about 62.5 s.
+
 RTL freeze
 ----------
 
