@@ -27,9 +27,11 @@ RTL_DEPS := $(RTL_FILES) rtl/beaune_ptr_config.vh
 RTL_INCLUDE ?= rtl
 # A speed grade builds with its own constraints and settings (grade/grade.mk);
 # the 1.0 GHz grade's are the defaults.
+# PIN_SOURCE, a DEF whose signal pins the floorplan takes as they stand.
 GRADE_SETUP ?=
+PIN_SOURCE ?=
 LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) TECH_DIR=$(TECH_DIR) RESULTS=$(RESULTS) FUNC_SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	$(if $(GRADE_SETUP),GRADE_SETUP=$(GRADE_SETUP))
+	$(if $(GRADE_SETUP),GRADE_SETUP=$(GRADE_SETUP)) $(if $(PIN_SOURCE),PIN_SOURCE=$(PIN_SOURCE))
 FLOW_DEPS := tools/layout_hooks.tcl flow/setup.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(SDC) $(SHIFT_SDC) $(TECH_DIR)/asap7_tech_7m.lef \
 	$(GRADE_SETUP)
 OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -88,7 +90,7 @@ size: $(SYNTH_DIR)/synth.v
 
 # Floorplan, grid and scan flops
 floorplan: $(RESULTS)/2_1_floorplan.odb
-$(RESULTS)/2_1_floorplan.odb: $(call stamp,flow/$(DESIGN)/floorplan.tcl $(SYNTH_DIR)/synth.v $(FLOW_DEPS))
+$(RESULTS)/2_1_floorplan.odb: $(call stamp,flow/$(DESIGN)/floorplan.tcl $(SYNTH_DIR)/synth.v $(PIN_SOURCE) $(FLOW_DEPS))
 	$(LAYOUT_ENV) NETLIST=$(SYNTH_DIR)/synth.v $(LAYOUT) flow/$(DESIGN)/floorplan.tcl > $(RESULTS)/2_1_floorplan.log 2>&1 \
 		|| (tail -30 $(RESULTS)/2_1_floorplan.log; exit 1)
 

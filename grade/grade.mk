@@ -10,11 +10,14 @@ GRADE_SDC := constraints/func_1100mhz.sdc
 GRADE_SHIFT_SDC := constraints/shift_1100mhz.sdc
 GRADE_SETTINGS := grade/layout.tcl
 GRADE_SIGNOFF := build/signoff/$(GRADE)
+# The grade takes the same slot, so its floorplan takes the signal pins of
+# release 1.1's placed layout, which releases 1.1 and 1.2 share.
+GRADE_PIN_SOURCE := build/$(DESIGN)/3_2_stitch.def
 
 # The Makefile again, on the grade's results folder, RTL, constraints and
 # settings. The patched RTL is made first, in this make.
 GRADE_MAKE = $(MAKE) --no-print-directory RESULTS=$(GRADE_DIR) SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) \
-	GRADE_SETUP=$(GRADE_SETTINGS) SIGNOFF_NAME=$(GRADE) RTL_INCLUDE=$(ECO_DIR)/rtl \
+	GRADE_SETUP=$(GRADE_SETTINGS) SIGNOFF_NAME=$(GRADE) RTL_INCLUDE=$(ECO_DIR)/rtl PIN_SOURCE=$(GRADE_PIN_SOURCE) \
 	RTL_FILES="$(ECO_RTL_FILES)" RTL_DEPS="$(ECO_RTL_FILES) $(ECO_DIR)/rtl/beaune_ptr_config.vh" \
 	REFERENCE_INCLUDE=$(ECO_DIR)/rtl
 
@@ -22,8 +25,9 @@ GRADE_STAGES := synth floorplan grid scan place stitch repair route cts scan-ord
 	gds views hold-buffers equivalence equivalence-final check-floorplan
 .PHONY: $(addprefix grade-,$(GRADE_STAGES)) grade-early grade-signoff grade-checks grade-picture grade-function ci-grade
 
-# grade-STAGE: that stage of the Makefile (and those before it) for the grade
-$(addprefix grade-,$(GRADE_STAGES)): grade-%: eco1-rtl
+# grade-STAGE: that stage of the Makefile (and those before it) for the grade,
+# once the patched RTL and release 1.1's placed layout stand
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: eco1-rtl build/$(DESIGN)/3_2_stitch.odb
 	+$(GRADE_MAKE) $*
 
 # Sign-off's early checks on the grade's placed and stitched layout

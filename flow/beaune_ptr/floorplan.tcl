@@ -131,5 +131,51 @@ set_io_pin_constraint -region top:[expr {$core_centre - $text_pins_width / 2 + 2
 place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$core_left + 1}] 0] -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 1
 
+# A layout that takes the slot of another one takes that layout's signal
+# pins as they stand (PIN_SOURCE, a DEF): the same layer, shape, place and
+# status for every pin, so the pin order is the same too. The pin placer
+# places by the netlist's connections, so a netlist synthesized again would
+# otherwise move pins along their edges.
+proc copy_signal_pins {def} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $def r]
+    set text [read $channel]
+    close $channel
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+        error "floorplan: $def has no DEF units or other units than the block's"
+    }
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} { error "floorplan: $def has no PINS section" }
+    set copied 0
+    foreach {entry name body} [regexp -all -inline -- {- (\S+) \+ NET ([^;]*);} $section] {
+        if {[string match "* + SPECIAL *" " $body "]} continue
+        if {[regexp -all {\+ LAYER } $body] != 1
+            || ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $body -> layer_name x1 y1 x2 y2]
+            || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $body -> status x y]} {
+            error "floorplan: pin $name of $def is not one shape placed with orientation N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: pin $name of $def is not a port of this block" }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "floorplan: no layer $layer_name" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        # DEF's FIXED is the database's FIRM
+        $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+        incr copied
+    }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        incr ports
+    }
+    if {$copied != $ports} { error "floorplan: $def gives $copied signal pins, the block has $ports" }
+    puts "floorplan: $copied signal pins copied from $def"
+}
+if {[info exists ::env(PIN_SOURCE)]} {
+    copy_signal_pins $::env(PIN_SOURCE)
+}
+
 check_macros
 save_stage 2_1_floorplan
