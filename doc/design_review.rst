@@ -6,8 +6,9 @@ who worked concrete cases through it. Each row of the first two tables is a
 case that failed on the plan as first written, with the change now in the
 specification and the test or run that covers it. The third table holds the
 findings on the first whole sign-off, the fourth those on the change of
-the clock plan and the scan order for release 1.1, and the last those on the
-28-bit epoch of release 1.2 and its ECO. Bench runs are named by their
+the clock plan and the scan order for release 1.1, the fifth those on the
+28-bit epoch of release 1.2 and its ECO, and the last those on the plan of
+the 1.1 GHz speed grade of release 1.3. Bench runs are named by their
 plusargs, as the testbench prints them.
 
 Findings on the first plan
@@ -331,3 +332,106 @@ change made or the reason for none.
      - None. Make deletes a target whose step failed, so no later step reads it.
      - the build
 
+
+Findings on the plan of the 1.1 GHz speed grade (release 1.3)
+-------------------------------------------------------------
+
+Before the grade's first routed layout, the specification's section on the
+grade (as first written), the grade's constraints of both modes and its
+limits were given to a reviewer with no part in them, who had only those
+and recomputed the budgets at 909 ps by hand: the port budgets on both
+edges, the crossings and reset pins, the check path from registered read
+data, insertion and skew from the south-west corner and the drop at the
+grade's power. Every port budget, the 837 ps of a core cycle at the slow
+corner, the macro power, the epoch times, the outline and the cell ceiling
+agreed with the section, and the constraints agreed with the limits. The
+only slip in the arithmetic was the 1.0 GHz comparison (924 ps, not about
+925). Each row is a finding, with the change made or the reason for none,
+and the run or check that covers it. Run final_5 is the whole sign-off of
+the three layouts; the grade's run record holds the attempts and the
+slack-by-group tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The starting point counted the endpoints of release 1.1's layout under 91 ps of slack at 1.0 GHz, but the grade's +20 ps aim needs 111 ps there: the rest of the check path, from about +104 ps, would land at +13 ps and was not counted.
+     - error
+     - The grade is synthesized again for 909 ps, so the 1.0 GHz layout's list is not the repair list. The slack of every endpoint group is read at 909 ps with sign-off's extraction, both on release 1.2's layout (before) and on the grade's (after), against +20 ps. The specification's starting point now gives both.
+     - slack by group in the grade's run record; sign-off's ``slack`` in run final_5
+   * - E2
+     - The starting point came from release 1.1's layout, not release 1.2's block that the grade builds, and counted register endpoints only: output ports, macro input pins and recovery checks were missing.
+     - risk
+     - The before table is taken on release 1.2's ECO layout over every endpoint: registers, macro pins and output ports. The design has no asynchronous clear (Resets), so there is no recovery or removal check.
+     - slack by group in the grade's run record; sign-off's ``slack``
+   * - E3
+     - The port table gives budgets before the 30 ps uncertainty and the 5% derate, and assumes the port's register at the mean arrival; ``tx_tready`` to its load enable has about 313 ps of delay.
+     - risk
+     - The section now states the net figures. Sign-off times each port path from the registers' mean arrival with its register's own clock arrival, and the grade's output ports keep +138.8 ps and more at the slow corner (run final_5).
+     - sign-off's ``slack``; ``check-views`` (port groups of each model)
+   * - E4
+     - The macro clock lead was already inside release 1.1's +71.9 ps of the refilled count, so keeping the aim gives no new setup; it takes the same from register-to-macro paths, and clock-path derate may take part of it.
+     - risk
+     - The section no longer counts the lead as new setup: the read path closes by synthesis at 909 ps and repair. Setup into the macros and out of them is read at sign-off, with the derate on the whole clock path.
+     - slack by group (token count and macro inputs); sign-off's ``slack``
+   * - E5
+     - The lead counts in the 80 ps skew over every register and macro pin, with 9.3 ps of room in release 1.1; a sign-off lead at the flow's 45 ps aim would break it, and the plan set no cap.
+     - risk
+     - The project's clock check judges 80 ps over every register and macro pin on sign-off's extraction. In the grade's first layout it read 76.9 ps, with the render queue's gated registers 18.6 ps after the mean; the gated branch was then built in SLVT, and the second layout read 65.1 ps and the chosen third 60.6 ps. The tree builder is bounded by a 40 ps skew, and the macro arms are aimed only in the flow's estimate.
+     - ``check-clock-tree`` on the grade in run final_5
+   * - E6
+     - The macros have a typical view only, with a 10% derate on their delay and none on their setup and hold checks; each further 10% of real slowdown costs about 22 ps on the read path.
+     - risk
+     - None possible in the kit, which has no other view. Paths into and out of the macros stay marked as estimates. The refilled count keeps +43.2 ps at the slow corner in the grade (run final_5), about twice the 22 ps of a further 10%.
+     - sign-off's ``slack`` (its note on the typical-only views); open, in the integration notes
+   * - E7
+     - The 900 ps crossing bound lies within the 909 ps period by 9 ps, and it leaves out the launch clocks' skew between the Gray pointer flops.
+     - risk
+     - None to the bound, which is the specification's. The Gray pointers go from one register each into their synchronizers, and sign-off judges the crossing schemes.
+     - sign-off's ``crossings`` and its max-delay paths in ``slack``
+   * - E8
+     - The reset pins' bound of 900 ps includes the 400 ps input delay, so the wire gets 500 ps, not the "wire only" of the comment.
+     - note
+     - None to the bound. Sign-off counts the input delay from the reference register's clock arrival; in the grade's first layout the worst reset path had 127 ps to spare.
+     - sign-off's ``slack`` (path delay group)
+   * - E9
+     - Repair aims at a 10 ps margin in the flow's timer against the +20 ps aim at sign-off, and "misses" and "more than sizing can give" had no figures.
+     - risk
+     - The aim is judged at sign-off, which read 7 to 13 ps better than the flow's timer in each layout of the grade (+35.5, +40.8 and +41.0 against +28.5). A group under +20 ps at sign-off after the routed repair would have gone back to placement; none was.
+     - sign-off's ``slack``; the grade's run record
+   * - E10
+     - Scaling release 1.2's drop by the clock alone is optimistic for a new netlist with more cells, hold cells and SLVT.
+     - risk
+     - None before the layout: the drop is measured by sign-off on the grade's own layout and power.
+     - sign-off's ``ir`` and ``power`` on the grade in run final_5
+   * - E11
+     - Capture mode (test mode 1, scan enable 0) is timed in neither mode, the scan enable's transition is not timed, the feed clock's tree has no aim, and the grade's chain lengths were not given.
+     - risk
+     - The specification's modes are ``func`` and ``shift`` only, as in the 1.0 GHz grade, and capture-mode timing stays untimed (listed as open in the integration notes). The feed clock's insertion and skew (164.3 ps and 14.0 ps at SS) and the chain lengths (20 chains, up to 496 flops) are read by the project's checks.
+     - ``check-clock-tree`` (``feed_clk`` rows), ``check-scan-chains``, ``check-scan-shift``; capture mode: not run
+   * - E12
+     - The locked limits hold no insertion, skew, Vt share, chain length or track share, and no aims.
+     - note
+     - None to the limits. Those targets are the project's own checks, run on every layout by ``make signoff``, and the aims are read from sign-off's figures.
+     - own checks in run final_5
+   * - E13
+     - The read path's geometry through the bank mux was not defined, and the U loop had no slack figure.
+     - note
+     - The check path's groups are read at sign-off: the U loop and check path at +54.2 ps and the refilled count at +43.2 ps in the grade's chosen layout (run final_5).
+     - slack by group in the grade's run record
+   * - E14
+     - The token window shrinks from 68.7 s to 62.5 s, and no minimum is stated.
+     - note
+     - None: the specification sets no minimum. The interface's refresh rule and the integration notes give the window at 1.1 GHz.
+     - the integration notes
+   * - E15
+     - Both grades share one module name, so a chip could be timed with the wrong grade's views.
+     - note
+     - The module name stays, so that the chip's netlist and the bench take either grade in the same slot. The integration notes list which views belong to which grade, and the grade's constraints carry its 909 ps period. The models themselves carry no grade name: open.
+     - the integration notes

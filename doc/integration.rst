@@ -277,6 +277,91 @@ every chain's scan ports and the insertion within 5.1 ps in the shift models
 The GDS's macro cells are empty, as the kit ships no layout for them, and
 the chip's merge must add the macro layout if its foundry flow has one.
 
+The 1.1 GHz speed grade
+-----------------------
+
+Release 1.3 adds a second grade of the block, ``beaune_ptr_1100mhz``, for a
+core clock of 909 ps (1.1 GHz) at SS. It is release 1.2's block (the 28-bit
+token epoch) laid out again from synthesis, with the same module name,
+ports, die, pins and pin order as release 1.2's layout, so the chip takes
+either grade in the same slot; sign-off's ``frozen`` check compares the
+grade's outline, ports, pins and pin order with the ECO layout's and finds
+them equal. Its figures come from run final_5 (the grade's run record has
+the comparison with the 1.0 GHz grade), and the release run gives them
+again.
+
+Which views belong to which grade:
+
+====================================== =============================================
+folder                                 views of
+====================================== =============================================
+``build/eco1/views``                   the 1.0 GHz grade (release 1.2's layout)
+``build/beaune_ptr_1100mhz/views``     the 1.1 GHz grade
+``build/beaune_ptr/views``             release 1.1's layout, kept for reference
+====================================== =============================================
+
+The files in each folder have the same names (``beaune_ptr.lef``,
+``beaune_ptr_ss.lib`` and so on) and the same cell name, ``beaune_ptr``,
+and nothing inside a model names its grade. The chip must take every view of
+a slot from one folder. The grade's constraints
+(``beaune_ptr_func.sdc`` there) clock ``core_clk`` at 909 ps, which tells
+the two sets apart.
+
+The grade's chip-side budgets are the 1.0 GHz grade's, so each core port's
+block side is 91 ps shorter:
+
+======================================================= ============= =============================
+ports                                                   chip side     block side at 909 ps
+======================================================= ============= =============================
+``ord_tdata``, ``ord_tvalid``, ``ack_ready``            400 ps in     509 ps
+``ord_tready``, ``ack_data``, ``ack_valid``             450 ps out    459 ps
+``tx_tready``                                           550 ps in     359 ps
+``tx_tdata``, ``tx_tkeep``, ``tx_tlast``, ``tx_tvalid`` 550 ps out    359 ps
+``md_*`` (feed clock, 2.56 ns)                          1,100 ps      1,460 ps, unchanged
+``core_rst_n``, ``feed_rst_n``                          asynchronous  0.9 ns to their synchronizers
+scan ports in shift (10 ns)                             2 ns          8 ns, unchanged
+======================================================= ============= =============================
+
+The crossings between the clocks are bounded at 0.9 ns, like the reset pins.
+At sign-off the grade meets setup at SS with +41.0 ps in function and
++594.7 ps in shift, and hold at FF with +6.7 ps, from ``scan_in[8]`` into
+the scan input of the first flop of its chain. That hold margin is thinner
+than the 1.0 GHz grade's +9.6 ps, and flat timing in the chip can take 4 to
+6 ps of it, so the chip must time this grade flat before tape-out. The
+tightest core port is ``tx_tready`` into the egress buffer's load enable.
+
+Clock insertion of the grade (run final_5), measured as in the 1.0 GHz
+table above:
+
+====== ================ ================ ========== ================ ================
+corner core_clk mean at core_clk latest  core_clk   feed_clk mean at feed_clk latest
+       port registers   arrival, derated skew       port registers   arrival, derated
+====== ================ ================ ========== ================ ================
+SS     240.2 ps         263.5 ps         60.6 ps    149.2 ps         164.3 ps
+TT     188.9 ps         207.4 ps         47.2 ps    112.3 ps         123.8 ps
+FF     160.8 ps         176.8 ps         40.2 ps    92.2 ps          101.6 ps
+====== ================ ================ ========== ================ ================
+
+The render queue's clock gates and their gate centre buffer are SLVT in this
+grade, as the macro branch is in both, and the registers alone lie within
+14.2 ps of each other at SS. The macro clock pins still lead on purpose.
+
+The grade draws 95.6 mW at TT on the bench's workload activity, of which
+78.0 mW is the macros at the limits' 2.2 mW each at 1.1 GHz (an estimate,
+as above), 17.5 mW without them. Sign-off reads a static drop of 2.07%
+(14.5 mV) on VDD at TT, under the 2.5% limit, on the same grid and feed
+points. The token epoch advances every 256 core cycles, 232.7 ns at
+1.1 GHz: 2^24 epochs are about 3.90 s, the 2^28 window about 62.5 s, and the
+longest refill window W 15.3 ms. The host's refresh rule scales with the
+clock, and the rule of the interface, a refresh between 16.8 ms and 60 s
+after the last write, holds for both grades.
+
+The grade's views were read back like the 1.0 GHz grade's: every port
+group's worst setup and hold slack and the clock insertion of each model
+agreed with the routed block within 2.6 ps in the functional models and
+5.0 ps in the shift models (run final_5). The routing rules row is open on
+the grade's configuration too, for the same reason as on the others.
+
 Known limitations
 -----------------
 
@@ -308,6 +393,8 @@ Known limitations
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 
+- Thin margins of the 1.1 GHz grade: hold at FF passes by 6.7 ps, and its
+  longest scan chain holds 496 flops against the limit of 500.
 - Clock skew margin. The macro clock pins lead the registers on purpose, so
   the skew over every register and macro clock pin is 70.7 ps at SS without
   derates (release 1.2), about 9 ps under the 80 ps limit. The registers
@@ -375,5 +462,11 @@ Not checked
   entry and does not model the hand-over of a rejected order's bucket.
 - Reset with traffic in the four-state run, which covers reset with idle
   inputs only.
+- Capture mode (``test_mode`` at 1 and ``scan_en`` at 0) is timed in neither
+  grade, nor the scan enable's transition; the specification's modes are
+  ``func`` and ``shift``.
+- Slowdown of the macros beyond the 10% derate on their typical view. In the
+  1.1 GHz grade the refilled token count keeps +43.2 ps at SS, about two
+  further 10% steps of the macro's access time.
 - Two branches of the reset synchronizer, which the bench does not reach
   (269 of 271 branches, release 1.2).

@@ -227,6 +227,13 @@ from a bucket that the configuration then refills. Sending it between
 windows. A session whose orders are all rejected writes no last epoch, so
 it counts as idle here.
 
+The times above are those of the 1.0 GHz grade. In the 1.1 GHz grade the
+rule in epochs is the same and every time scales with the core period: an
+epoch is 232.7 ns, 2^24 epochs about 3.90 s, 2^28 epochs about 62.5 s, and
+the longest window W is 65,535 epochs or 15.3 ms. Sending the refresh
+between 16.8 ms and 60 s after the last write therefore keeps every session
+out of the windows in either grade.
+
 An order or token configuration hands its bucket to the messages of the same
 session that are taken in the next three cycles, and they refill from that
 bucket and its epoch in place of the stored entry. An order rejected for

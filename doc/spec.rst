@@ -410,7 +410,12 @@ at sign-off.
 
 Port budgets stay in ps on the chip's side, so each core port's block side is
 91 ps shorter than in the 1.0 GHz grade. Budgets count from the mean clock
-arrival at the registers:
+arrival at the registers. The inside figures are before the 30 ps of setup
+uncertainty and the 5% derate on the path; after them, a 509 ps budget
+leaves about 456 ps of cell and wire delay, 459 ps about 409 ps and 359 ps
+about 313 ps. A port register that is clocked before or after the mean
+gains or loses that difference, and sign-off times each port path with its
+register's own clock arrival:
 
 ============================= ===== ========== ============================
 ports                         edge  outside    inside at 909 ps
@@ -426,7 +431,7 @@ ports                         edge  outside    inside at 909 ps
 
 At the slow corner one core cycle leaves 909 ps less 30 ps of uncertainty
 and the 5% derate on the path, about 837 ps of cell and wire delay, against
-about 925 ps at 1.0 GHz. The check path stays one cycle from registered read
+about 924 ps at 1.0 GHz. The check path stays one cycle from registered read
 data: the read path from the macro through the bank mux and the token refill
 into D, and the U loop, each in one cycle, with no change to the pipeline of
 the risk pipeline section.
@@ -439,8 +444,17 @@ register endpoints have less than 91 ps of setup slack at 1.0 GHz, so they
 would miss at 909 ps: 38 converter stage registers (worst +64.9 ps), 15 of
 the refilled token count (+71.9 ps), 11 of the decoder's partial products
 (+68.1 ps) and one position update of the check path (+83.9 ps, with the rest
-of the check path from about +104 ps). Those paths were synthesized and
-repaired for 1,000 ps. The grade's own synthesis at 909 ps, in the same
+of the check path from about +104 ps, which would land at +13 ps, under the
+grade's +20 ps aim). Those paths were synthesized and repaired for
+1,000 ps. Release 1.2's layout, the block that the grade builds, timed at
+909 ps with sign-off's SS extraction over every endpoint (registers, macro
+pins and output ports), has its worst converter at -14.8 ps, the refilled
+count at -10.4 ps, the decoder products at -9.5 ps and the check path at
++0.6 ps, with 94 endpoints of those four groups under +20 ps and 25 more
+elsewhere (the worst the egress buffer's read pointer, -3.7 ps); the macro inputs
+(+148.8 ps) and the output ports (+136.4 ps) keep their margin. The
+design has no asynchronous clear, so there are no recovery checks. The
+grade's own synthesis at 909 ps, in the same
 floorplan and with the same flow, reads +42.8 ps at global route with ideal
 clocks (flow's timer, placement and global-route wires) and +27.6 ps after
 the clock tree and its repair with a 10 ps margin, against +49.7 ps at the
@@ -461,8 +475,9 @@ own after release 1.2's, keeping every cycle figure of the bench.
   35% bar and against release 1.2's 1.77%.
 - Sizing: repair after placement and after the tree sizes and buffers for
   setup with a 10 ps margin, then hold; the routed repair works only on the
-  ends that miss. Before the routed repair, every path group is read, and a
-  group that misses by more than sizing can give is taken back to placement.
+  ends that miss its margins. The aim is judged at sign-off: a path group
+  that stays under +20 ps of setup at sign-off after the routed repair is
+  taken back to placement.
 - Placement: the floorplan, macro rows and pins are the 1.0 GHz grade's. The
   converters sit in the renderer band under the text macros and the check
   logic in the south band under the check macro pairs, each facing its
@@ -474,21 +489,45 @@ own after release 1.2's, keeping every cycle figure of the bench.
 - Clock tree: the same root at the south-west corner, trunk, H-tree and
   macro branch. The macro clock pins lead the registers' mean by an aim of
   45 ps in the flow's estimate (29.6 ps at SS on sign-off's extraction in
-  release 1.1). That lead is the one useful skew: it gives the read paths
-  out of the macros (the refilled token count among them) the lead as
-  setup, and the macro inputs part of their 50 ps of hold. It counts in the
-  80 ps skew over every register and macro pin (70.7 ps in release 1.1), so
-  the aim is not raised.
+  release 1.1). That lead is the one useful skew, and it is unchanged: it
+  gives the macro inputs part of their 50 ps of hold and the read paths out
+  of the macros their share of setup, which release 1.1's slack already
+  held, so the read path gains no new setup from it and closes by synthesis
+  at 909 ps and repair. It also takes the same from the paths into the
+  macros. It counts in the 80 ps skew over every register and macro pin
+  (70.7 ps in release 1.1), so the aim is not raised, and the project's
+  clock check judges that skew on sign-off's extraction. The tree builder
+  is bounded by a 40 ps skew below the taps.
 - Hold at FF: release 1.1's methods, the chains stitched again in the tree's
   leaf order, the macro clock branch, delay cells for hold repair, and the
-  routed repair on the missed ends with sign-off's extraction. The hold
-  cells are counted by group as in the hold record.
+  routed repair on the missed ends, whose margin covers the distance from
+  the flow's extraction to sign-off's, set from the grade's own sign-off
+  reading. The hold cells are counted by group as in the hold record.
 
-The grade's power is the 1.0 GHz grade's scaled by its clock, about a tenth
-more, and the macros' 2.2 mW each. The grid is unchanged; release 1.2 drops
-1.87% at 1.0 GHz, and a tenth more current gives about 2.1% against the
-2.5% bar. The token epoch advances every 256 core cycles, 232.7 ns at
+The grade's power was first estimated as the 1.0 GHz grade's scaled by its
+clock, about a tenth more, and the macros' 2.2 mW each. The grid is
+unchanged; release 1.2 drops 1.87% at 1.0 GHz, and a tenth more current
+gives about 2.1% against the 2.5% bar. That scaling leaves out the new
+netlist's added cells, hold cells and SLVT, so the drop is measured by
+sign-off on the grade's own layout. The token epoch advances every 256 core cycles, 232.7 ns at
 1.1 GHz, so 2^24 epochs span about 3.9 s and the 2^28 window about 62.5 s.
+
+Outcome
+~~~~~~~
+
+The grade closed by implementation, with no RTL change, in its third
+layout (run final_5; the grade's run record gives each attempt). The first
+met both aims at sign-off, but its render queue registers arrived 18.6 ps
+after the mean and the skew over every register and macro pin read 76.9 ps
+of 80; the second built that gated branch in SLVT and took a 14 ps routed
+hold margin; the third took release 1.1's signal pins, which the pin
+placer had moved along their edges for the grade's own netlist. The chosen
+layout reads setup +41.0 ps at SS and hold +6.7 ps at FF at sign-off, with
+the worst setup path inside a converter and the worst hold path from
+``scan_in[8]`` into its chain's first flop; every path group keeps at
+least +41.0 ps. SLVT is 1.92% of the cells, the skew 60.6 ps, the insertion
+263.5 ps, the power 95.6 mW at TT and the drop 2.07%. The macro lead of the
+1.0 GHz grade is kept.
 
 RTL freeze
 ----------

@@ -18,6 +18,25 @@ beaune_ptr,setup_slack_ns,0.066628
 beaune_ptr,synth_cells,31973
 beaune_ptr,timed_endpoints,38267
 beaune_ptr,wire_length_um,275931
+beaune_ptr_1100mhz,bench_check_cycles_per_order,1
+beaune_ptr_1100mhz,bench_converters,4
+beaune_ptr_1100mhz,bench_decision_cycles,6
+beaune_ptr_1100mhz,bench_render_cycles_per_order,2
+beaune_ptr_1100mhz,cell_area_um2,5936.33
+beaune_ptr_1100mhz,converter_cycles_per_order,8
+beaune_ptr_1100mhz,core_area_um2,24147.4
+beaune_ptr_1100mhz,core_aspect_ratio,1.6
+beaune_ptr_1100mhz,die_area_um2,24842
+beaune_ptr_1100mhz,excepted_endpoints,350
+beaune_ptr_1100mhz,exceptions,15
+beaune_ptr_1100mhz,hold_slack_ns,0.006743
+beaune_ptr_1100mhz,max_delays_ns,0.9
+beaune_ptr_1100mhz,period_ns,0.909
+beaune_ptr_1100mhz,power_mw,95.5562
+beaune_ptr_1100mhz,setup_slack_ns,0.040953
+beaune_ptr_1100mhz,synth_cells,32084
+beaune_ptr_1100mhz,timed_endpoints,38347
+beaune_ptr_1100mhz,wire_length_um,276284
 beaune_ptr_eco1,bench_check_cycles_per_order,1
 beaune_ptr_eco1,bench_converters,4
 beaune_ptr_eco1,bench_decision_cycles,6

@@ -8,7 +8,9 @@ bucket, answers every message with a 64-bit accept/reject record, and sends
 accepted orders to the TCP offload engine as tag=value text. A market-data
 parser on its own clock keeps each symbol's reference price and collar band
 current. The block runs at 1.0 GHz on ASAP7 with the metal stack cut at M7,
-as one flat level, `beaune_ptr`, with 24 SRAM macros.
+as one flat level, `beaune_ptr`, with 24 SRAM macros. From release 1.3 it
+also comes in a 1.1 GHz speed grade, `beaune_ptr_1100mhz`, with the same
+die, pins and pin order.
 
 ![Routed layout of release 1.2, the ECO layout of run final_4](runs/beaune_ptr_eco1_final.png)
 
@@ -16,6 +18,7 @@ as one flat level, `beaune_ptr`, with 24 SRAM macros.
 
 | release | commit | records | what changed |
 |---|---|---|---|
+| 1.3 | see runs/release_1_3.rst | runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
 | 1.1 | 8f7f27c | runs/release_1_1.rst, runs/final_3.rst | chains stitched again in clock-tree order, macro clock branch of its own, delay cells for hold repair: 1,322 hold buffers instead of 5,542 |
 | 1.0 | 0a77c19 | runs/release_1_0.rst, runs/final_2.rst | first release |
@@ -27,51 +30,62 @@ build/eco1, and the ECO is a scripted stage on release 1.1's routed
 database (runs/eco1.rst). `make signoff` builds both layouts and signs off
 both, each with its own configuration: signoff/beaune_ptr.toml for release
 1.1's layout and signoff/beaune_ptr_eco1.toml for the ECO layout. The
-hand-off views come from the ECO layout (build/eco1/views).
+hand-off views of the 1.0 GHz grade come from the ECO layout
+(build/eco1/views).
+
+Release 1.3 adds the 1.1 GHz grade (grade/, constraints/func_1100mhz.sdc
+and constraints/shift_1100mhz.sdc, signoff/beaune_ptr_1100mhz.toml): the
+same patched RTL, flow scripts and floorplan, synthesized and laid out
+again for a 909 ps core clock, with release 1.1's signal pins
+(runs/speed_1100mhz.rst). `make signoff` now builds and signs off three
+layouts, and the grade's hand-off views are in
+build/beaune_ptr_1100mhz/views.
+
+![Routed layout of the 1.1 GHz grade, run final_5](runs/beaune_ptr_1100mhz_final.png)
 
 ## Targets and results
 
-This is release 1.2, built from commit 66b44f0, and the figures below come
-from its release run (runs/release_1_2.rst), on the ECO layout. `make
-signoff` on a clean checkout of that commit gave SIGNOFF OPEN on both
-configurations: 28 checks passed on release 1.1's layout and 29 on the ECO
-layout, and on each the router's rule check stayed open on a fault of the
-sign-off command. All ten of the project's own checks passed on each layout.
-Sign-off's release bars (`signoff run --release`), under which nothing may
-be open, then gave SIGNOFF FAIL on that same item on each configuration.
-The design is therefore **not signed off**. The release run's figures equal
-those of run final_4 (runs/final_4.rst), and the ECO record compares them
-with release 1.1. The records, the integration notes and this README were
-brought up to release 1.2 in later commits, which change documents only.
+This is release 1.3. Its release commit and release run are recorded in
+runs/release_1_3.rst, and the figures below come from run final_5
+(runs/final_5.rst), the whole sign-off of the three layouts that the
+release keeps: release 1.1's layout, release 1.2's ECO layout (the 1.0 GHz
+grade) and the 1.1 GHz grade. `make signoff` gave SIGNOFF OPEN on all three
+configurations: 27 checks passed on release 1.1's layout, 28 on the ECO
+layout and 28 on the grade, and on each the router's rule check stayed open
+on a fault of the sign-off command. All ten of the project's own checks
+passed on each layout. The design is therefore **not signed off**: with the
+router's rule check open, sign-off's release bars, under which nothing may
+be open, fail on each configuration. The 1.0 GHz figures equal those of
+release 1.2.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
 path into or out of a macro, the hold at the macro inputs, the macro power
-(2 mW assumed for each macro on top of its Liberty) and the static drop that
-rests on it are estimates.
+(2 mW assumed for each macro at 1.0 GHz and 2.2 mW at 1.1 GHz, on top of its
+Liberty) and the static drop that rests on it are estimates.
 
-| target | limit | release 1.2 | release 1.1 |
-|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
-| hold at SS, TT and FF | 0 ps | met, +9.6 ps at FF | +9.7 ps at FF |
-| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 1.0 ns) | met |
-| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of 364 to 486 flops | same |
-| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
-| SLVT share of cells | at most 35% | 1.77% | 0.98% |
-| outline | 1.6:1, 48% utilization, fixed at RTL freeze | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
-| placed instances | about 37,000 (corrected plan) | 37,073 | 36,878 |
-| ECO size | goals set before the first ECO layout | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
-| cell area | none set | 5,896.6 um2 | 5,874.4 um2 |
-| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | same |
-| M6 and M7 tracks left to signals | at least 65% | 74.2%, 72.1% | same |
-| static IR drop | at most 2.5% a rail | 1.87% VDD at 89.3 mW (est.) | same |
-| power without the macros, TT | none set | 16.41 mW | 16.37 mW |
-| converter cycles per order | at most 8 | 8 (4 converters, 2 cycles an order) | same |
-| cycles per decision | at most 1 | 1 | same |
-| decision latency | at most 7 cycles | 6 | same |
-| token refill window | none set | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
-| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | same |
-| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | same |
+| target | limit | 1.1 GHz grade (release 1.3) | 1.0 GHz grade (release 1.2) | release 1.1 |
+|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz; 909 ps for the grade | met, +41.0 ps (shift +594.7 ps) | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
+| hold at SS, TT and FF | 0 ps | met, +6.7 ps at FF | met, +9.6 ps at FF | +9.7 ps at FF |
+| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 0.9 ns) | met (crossings bounded at 1.0 ns) | met |
+| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of up to 496 flops | met, 20 chains of 364 to 486 flops | same |
+| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
+| SLVT share of cells | at most 35% | 1.92% | 1.77% | 0.98% |
+| outline | 1.6:1, 48% utilization, fixed at RTL freeze | same die, pins and pin order as release 1.2 (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
+| placed instances | about 37,000 (corrected plan) | 37,373 | 37,073 | 36,878 |
+| ECO size | goals set before the first ECO layout | none (laid out again) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
+| cell area | none set | 5,936.3 um2 | 5,896.6 um2 | 5,874.4 um2 |
+| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
+| M6 and M7 tracks left to signals | at least 65% | 74.2%, 72.1% | 74.2%, 72.1% | same |
+| static IR drop | at most 2.5% a rail | 2.07% VDD at 95.6 mW (est.) | 1.87% VDD at 89.3 mW (est.) | same |
+| power without the macros, TT | none set | 17.54 mW | 16.41 mW | 16.37 mW |
+| converter cycles per order | at most 8 | 8 (4 converters, 2 cycles an order) | 8 | same |
+| cycles per decision | at most 1 | 1 | 1 | same |
+| decision latency | at most 7 cycles | 6 | 6 | same |
+| token refill window | none set | after whole multiples of 2^28 epochs (62.5 s) | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
+| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | same |
+| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | every view read back clean | same |
 
 The planned size was first estimated at about 50,000 placed instances. The
 first routed layout (run final_1, 41,245) showed that estimate to be wrong,
@@ -82,7 +96,7 @@ cut for the count.
 
 ## Closed and open
 
-Closed on both layouts: function (bench, coverage, mutants, gate-level
+Closed on all three layouts: function (bench, coverage, mutants, gate-level
 runs), equivalence, crossings, timing in both modes at every corner,
 clocks, electrical rules, placement, grid, power, static drop, DRC and LVS,
 the outline goals, and the project's own checks, the hand-off views'
@@ -92,9 +106,12 @@ order, outline, placement and clock tree, with the swept cells and the new
 flops as listed exceptions) and the ECO's size goals. The new refill rule is
 covered by the directed epoch bench (which fails on release 1.1 and on epoch
 bit 17 held at 1), a proof of the refill for every stored word and epoch
-pair, and the ECO netlist's equivalence with the patched RTL.
+pair, and the ECO netlist's equivalence with the patched RTL. On the 1.1
+GHz grade also the frozen footprint of the ECO layout (ports, pins, pin
+order and outline), every target of the grade, and its aims of +20 ps of
+setup at SS and +5 ps of hold at FF.
 
-Open: the router rule check inside the sign-off command, on both
+Open: the router rule check inside the sign-off command, on all three
 configurations. Its script starts the router with the technology's top
 routing layer, Pad, although the limits set M7, and the router stops while
 reading the technology with "V9 does not have any vias", before any wire is
@@ -109,9 +126,11 @@ Not reached by sign-off's own simulations: sign-off's bench, gate
 simulation and mutants run the patched bench, which does not reach 2^24
 epochs, so they do not see the new rule; the project's directed epoch bench
 does, with a counter preset that only the project's own simulations can
-take. Thin margins: the clock skew over every register and macro pin is
-close to its 80 ps limit, because the macro pins lead on purpose; hold at
-FF passes by 9.6 ps; and the block has not been timed flat inside the chip.
+take. Thin margins: in the 1.0 GHz grade the clock skew over every
+register and macro pin is close to its 80 ps limit, because the macro pins
+lead on purpose, and hold at FF passes by 9.6 ps; in the 1.1 GHz grade hold
+at FF passes by 6.7 ps and the longest chain holds 496 flops of 500; and
+neither grade has been timed flat inside the chip.
 What was not checked is listed in the integration notes.
 
 ## Using the repository
@@ -129,9 +148,13 @@ the shift simulation on its netlist. For release 1.2 it then runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the
 patched copies, the directed epoch bench, the refill proof and its failure
 on a wrong threshold, and the ECO's endpoint comparison, and prints how many
-of these steps passed (about 20 minutes). `make signoff` builds both
-layouts from a clean checkout to GDS and their views and runs both whole
-sign-offs and the project's own checks on each. `make eco1-views` writes the
+of these steps passed. For release 1.3 it then runs the 1.1 GHz grade's
+flow through placement and scan stitching, its equivalence check, the
+floorplan check and the sign-off command's early checks (about 22 minutes
+in all). `make signoff` builds the three layouts from a clean checkout to
+GDS and their views and runs the three whole sign-offs and the project's
+own checks on each. `make grade-gds` builds the grade's layout alone, and
+`make grade-views` its views into build/beaune_ptr_1100mhz/views. `make eco1-views` writes the
 hand-off views of the ECO layout (the abstract, a timing model for each mode
 and corner, the netlist, the parasitics and the constraints of both modes)
 into build/eco1/views, and `make views` those of release 1.1's layout into
@@ -150,10 +173,11 @@ step that each runs.
 | model/ | the reference model, and models of the macro and the clock gate cell |
 | tb/, tests/ | the testbench, its make include for the two-converter run, and release 1.2's directed epoch bench and refill proof targets |
 | eco/ | release 1.2: the RTL, model and testbench patches, the ECO's endpoint comparison, layout steps and make include, its design description and refill proof |
-| constraints/ | the `func` and `shift` modes |
+| constraints/ | the `func` and `shift` modes, of each grade |
+| grade/ | release 1.3: the 1.1 GHz grade's make include, layout settings and design description |
 | flow/ | the technology script, the flow library and the block's setup, floorplan, grid, clock and ECO files |
 | scripts/ | the project's own checks and report scripts |
-| signoff/ | the sign-off configurations of both layouts, the locked limits and the open items |
+| signoff/ | the sign-off configurations of the three layouts, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, review tables |
 | runs/ | run table, run records and pictures |
 
