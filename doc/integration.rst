@@ -389,7 +389,7 @@ Known limitations
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
   violation, and its opens and shorts check no fault (release 1.2, and
-  release 1.1's layout). Both sign-off configurations carry the row. Sign-off's
+  release 1.1's layout, and the 1.1 GHz grade). All three sign-off configurations carry the row. Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 

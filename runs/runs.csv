@@ -31,3 +31,4 @@ release_1_2,whole sign-off of both layouts (both OPEN: routing tool row; 10 of 1
 grade_a1,1.1 GHz grade attempt 1 to GDS with the block's flow and the grade's constraints; sign-off timing and clocks only; not kept,+35.5 func SS at 909 ps,0,+6.7 (FF),0 (router),not run,24147 core
 grade_a2,1.1 GHz grade attempt 2: render queue gate branch in SLVT and routed hold margin 14 ps; sign-off timing and clocks only; frozen pins failed in its whole sign-off; not kept,+40.8 func SS at 909 ps,0,+13.3 (FF),0 (router),not run,24147 core
 final_5,whole sign-off of the three layouts (release 1.1 and ECO at e904455; 1.1 GHz grade attempt 3 at 345b094; all OPEN: routing tool row; 10 of 10 own checks each),+66.6 (1.1) / +76.2 (ECO) / +41.0 (1.1 GHz) func SS; +711.6 / +711.6 / +594.7 shift SS,0,+9.7 (1.1) / +9.6 (ECO) / +6.7 (1.1 GHz) (FF),0,0 (31876 / 32408 / 31583 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) and 5936 (1.1 GHz) cells
+release_1_3,whole sign-off of the three layouts (all OPEN: routing tool row; 10 of 10 own checks each) and release bars on all three (FAIL: routing) at 9e27b14,+66.6 (1.1) / +76.2 (ECO) / +41.0 (1.1 GHz) func SS; +711.6 / +711.6 / +594.7 shift SS,0,+9.7 (1.1) / +9.6 (ECO) / +6.7 (1.1 GHz) (FF),0,0 (31876 / 32408 / 31583 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) and 5936 (1.1 GHz) cells

@@ -56,7 +56,7 @@ over every register and macro clock pin, without derates.
 Attempt 1 is the block's flow unchanged but for the grade's constraints,
 with one fix that the grade's first post-tree stage needed: the macro arm
 buffer beside a row end took BUFx24, which covered an end cap, and
-legalization stopped (DPL-0033). A fixed arm buffer now takes only a size
+legalization stopped. A fixed arm buffer now takes only a size
 that fits where it stands; in release 1.1 no chosen size is refused, and its
 final DEF is unchanged.
 

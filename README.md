@@ -18,7 +18,7 @@ die, pins and pin order.
 
 | release | commit | records | what changed |
 |---|---|---|---|
-| 1.3 | see runs/release_1_3.rst | runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
+| 1.3 | 9e27b14 | runs/release_1_3.rst, runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
 | 1.1 | 8f7f27c | runs/release_1_1.rst, runs/final_3.rst | chains stitched again in clock-tree order, macro clock branch of its own, delay cells for hold repair: 1,322 hold buffers instead of 5,542 |
 | 1.0 | 0a77c19 | runs/release_1_0.rst, runs/final_2.rst | first release |
@@ -45,18 +45,20 @@ build/beaune_ptr_1100mhz/views.
 
 ## Targets and results
 
-This is release 1.3. Its release commit and release run are recorded in
-runs/release_1_3.rst, and the figures below come from run final_5
-(runs/final_5.rst), the whole sign-off of the three layouts that the
+This is release 1.3, built from commit 9e27b14, and the figures below come
+from its release run (runs/release_1_3.rst), which gave every figure of run
+final_5 (runs/final_5.rst) again. It signs off the three layouts that the
 release keeps: release 1.1's layout, release 1.2's ECO layout (the 1.0 GHz
-grade) and the 1.1 GHz grade. `make signoff` gave SIGNOFF OPEN on all three
-configurations: 27 checks passed on release 1.1's layout, 28 on the ECO
-layout and 28 on the grade, and on each the router's rule check stayed open
-on a fault of the sign-off command. All ten of the project's own checks
-passed on each layout. The design is therefore **not signed off**: with the
-router's rule check open, sign-off's release bars, under which nothing may
-be open, fail on each configuration. The 1.0 GHz figures equal those of
-release 1.2.
+grade) and the 1.1 GHz grade. `make signoff` on a clean checkout of that
+commit gave SIGNOFF OPEN on all three configurations: 28 checks passed on
+release 1.1's layout, 29 on the ECO layout and 29 on the grade, and on each
+the router's rule check stayed open on a fault of the sign-off command. All
+ten of the project's own checks passed on each layout. Sign-off's release
+bars (`signoff run --release`), under which nothing may be open, then gave
+SIGNOFF FAIL on that same item on each configuration. The design is
+therefore **not signed off**. The 1.0 GHz figures equal those of release
+1.2. The records, the integration notes and this README were brought up to
+release 1.3 in later commits, which change documents only.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
