@@ -27,9 +27,9 @@ Release 1.2 keeps release 1.1's RTL, model, testbench and flow as they are,
 so `make` still builds release 1.1's layout. Its RTL, model and testbench
 changes are patches in eco/, which make applies to copies under
 build/eco1, and the ECO is a scripted stage on release 1.1's routed
-database (runs/eco1.rst). `make signoff` builds both layouts and signs off
-both, each with its own configuration: signoff/beaune_ptr.toml for release
-1.1's layout and signoff/beaune_ptr_eco1.toml for the ECO layout. The
+database (runs/eco1.rst). Each layout has its own sign-off configuration:
+signoff/beaune_ptr.toml for release 1.1's layout and
+signoff/beaune_ptr_eco1.toml for the ECO layout. The
 hand-off views of the 1.0 GHz grade come from the ECO layout
 (build/eco1/views).
 
