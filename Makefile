@@ -17,8 +17,7 @@ STAMPS := build/stamps
 stamp = $(patsubst %,$(STAMPS)/%.sha256,$(1))
 $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< | cut -d' ' -f1 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $< | cut -d' ' -f1 > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 FORCE:
 .PHONY: FORCE
 
@@ -187,8 +186,9 @@ $(RESULTS)/5_1_route.odb: $(call stamp,flow/global_route.tcl $(RESULTS)/3_3_repa
 		|| (tail -30 $(RESULTS)/5_1_route.log; exit 1)
 
 # Layout and congestion pictures for runs/
+IMAGE_PREFIX ?= runs/$(DESIGN)_route
 images: $(RESULTS)/5_1_route.odb
-	DEF=$(RESULTS)/5_1_route.def IMAGE_PREFIX=runs/$(DESIGN)_route TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(RESULTS)/5_1_route.def IMAGE_PREFIX=$(IMAGE_PREFIX) TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) scripts/layout_images.tcl > $(RESULTS)/images.log 2>&1 || (tail -20 $(RESULTS)/images.log; exit 1)
 
 # Small picture of the final layout for the README
@@ -221,3 +221,4 @@ include eco/eco.mk
 include tests/eco1_formal.mk
 include tests/eco1_epoch.mk
 include grade/grade.mk
+include compact/compact.mk

@@ -43,10 +43,31 @@ $(RESULTS)/5_3_eco.odb: $(call stamp,flow/eco.tcl flow/$(DESIGN)/eco.tcl flow/co
 	$(LAYOUT_ENV) $(LAYOUT) flow/eco.tcl > $(RESULTS)/5_3_eco.log 2>&1 \
 		|| (tail -30 $(RESULTS)/5_3_eco.log; exit 1)
 
-# Final database, DEF and netlist, with the last checks and figures
+# Repair on sign-off's own extraction of the routed layout, for a layout
+# whose settings ask for it (FINISH_FROM=5_4_signoff_repair): sign-off's
+# extraction of the flow's repaired layout at the slow and fast corners,
+# then the last hold and setup repair on those wires, routed again in place
+REPAIR_EXTRACTION := build/signoff/$(SIGNOFF_NAME)_routed
+REPAIR_SPEFS := $(foreach corner,SS FF,$(REPAIR_EXTRACTION)/parasitics/$(corner).spef)
+.PHONY: signoff-repair
+signoff-repair: $(RESULTS)/5_4_signoff_repair.odb
+$(RESULTS)/5_4_signoff_repair.odb: THREADS = $(BACKEND_THREADS)
+$(REPAIR_SPEFS) &: $(call stamp,$(RESULTS)/5_3_eco.odb signoff/$(SIGNOFF_NAME).toml)
+	signoff run signoff/$(SIGNOFF_NAME).toml -D layout=5_3_eco --only parasitics -j $(BACKEND_THREADS) \
+		--out $(REPAIR_EXTRACTION) > $(RESULTS)/5_4_extraction.log 2>&1 || (tail -20 $(RESULTS)/5_4_extraction.log; exit 1)
+	@for spef in $(REPAIR_SPEFS); do test -s $$spef || { echo "FAIL signoff-repair: sign-off's extraction wrote no $$spef"; exit 1; }; done
+$(RESULTS)/5_4_signoff_repair.odb: $(call stamp,flow/signoff_repair.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(ECO_HOOKS) \
+		$(MODE_SDCS) $(RESULTS)/5_3_eco.odb $(REPAIR_SPEFS) $(FLOW_DEPS))
+	$(LAYOUT_ENV) ECO_HOOKS=$(ECO_HOOKS) SIGNOFF_PARASITICS=$(REPAIR_EXTRACTION)/parasitics $(LAYOUT) flow/signoff_repair.tcl \
+		> $(RESULTS)/5_4_signoff_repair.log 2>&1 || (tail -30 $(RESULTS)/5_4_signoff_repair.log; exit 1)
+
+# Final database, DEF and netlist, with the last checks and figures. It
+# starts from the flow's routed repair, or from the repair on sign-off's
+# extraction where a layout runs that stage.
+FINISH_FROM ?= 5_3_eco
 finish: $(RESULTS)/6_final.odb
-$(RESULTS)/6_final.odb: $(call stamp,flow/finish.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/5_3_eco.odb $(FLOW_DEPS))
-	$(LAYOUT_ENV) $(LAYOUT) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
+$(RESULTS)/6_final.odb: $(call stamp,flow/finish.tcl flow/corners.tcl flow/$(DESIGN)/clock.tcl $(MODE_SDCS) $(RESULTS)/$(FINISH_FROM).odb $(FLOW_DEPS))
+	$(LAYOUT_ENV) FINISH_FROM=$(FINISH_FROM) $(LAYOUT) flow/finish.tcl > $(RESULTS)/6_final.log 2>&1 \
 		|| (tail -30 $(RESULTS)/6_final.log; exit 1)
 
 # GDS on the seven-layer stack. The macro has no layout in the kit, so its

@@ -4,7 +4,10 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/$design/clock.tcl
-load_stage 5_3_eco
+# The routed repair's layout, or the repair on sign-off's extraction after it
+set finish_from 5_3_eco
+if {[info exists ::env(FINISH_FROM)]} { set finish_from $::env(FINISH_FROM) }
+load_stage $finish_from
 set ::clock_tree_built 1
 define_mode_scenes {SS FF}
 

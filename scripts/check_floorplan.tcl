@@ -82,8 +82,12 @@ foreach inst [$block getInsts] {
     }
 }
 set placed_util [expr {($cell_area + $tap_area + $macro_lef_area) / ($core_w * $core_h)}]
-result placed_utilization [expr {$placed_util <= 0.60}] \
-    [format "%.1f%% with taps, %d cells besides taps and macros" [expr {100 * $placed_util}] $placed]
+# The bound is the block's 60% unless the layout's settings give their own
+# (max_placed_utilization), as the compact derivative's do.
+if {![info exists max_placed_utilization]} { set max_placed_utilization 0.60 }
+result placed_utilization [expr {$placed_util <= $max_placed_utilization}] \
+    [format "%.1f%% with taps, %d cells besides taps and macros (at most %.0f%%)" [expr {100 * $placed_util}] $placed \
+    [expr {100 * $max_placed_utilization}]]
 
 # Macros
 # Every macro is R0 or MY, each pair of a table faces its channel (MY on the

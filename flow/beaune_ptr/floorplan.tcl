@@ -136,6 +136,11 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 # status for every pin, so the pin order is the same too. The pin placer
 # places by the netlist's connections, so a netlist synthesized again would
 # otherwise move pins along their edges.
+# A layout in a smaller slot of the same shape takes them onto the same
+# edges in the same order: each pin's place along its edge is scaled from
+# the source's core to this core, put on the nearest track of its layer, and
+# kept at least the source's closest spacing after the pin before it. Where
+# the dies are equal, the places are copied unchanged.
 proc copy_signal_pins {def} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -145,8 +150,20 @@ proc copy_signal_pins {def} {
     if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
         error "floorplan: $def has no DEF units or other units than the block's"
     }
+    if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> source_width source_height]} {
+        error "floorplan: $def has no die area from the origin"
+    }
     if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} { error "floorplan: $def has no PINS section" }
-    set copied 0
+    set die [$block getDieArea]
+    set core [$block getCoreArea]
+    set same [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == $source_width && [$die yMax] == $source_height}]
+    # The source's core keeps the same margin to its die as this one.
+    set margin_x [$core xMin]
+    set margin_y [$core yMin]
+    set scale_x [expr {double([$core dx]) / ($source_width - 2 * $margin_x)}]
+    set scale_y [expr {double([$core dy]) / ($source_height - 2 * $margin_y)}]
+    set edge_tolerance [expr {2 * [$block getDbUnitsPerMicron]}]
+    set pins {}
     foreach {entry name body} [regexp -all -inline -- {- (\S+) \+ NET ([^;]*);} $section] {
         if {[string match "* + SPECIAL *" " $body "]} continue
         if {[regexp -all {\+ LAYER } $body] != 1
@@ -154,6 +171,66 @@ proc copy_signal_pins {def} {
             || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $body -> status x y]} {
             error "floorplan: pin $name of $def is not one shape placed with orientation N"
         }
+        if {$y <= $edge_tolerance} {
+            set edge south
+        } elseif {$y >= $source_height - $edge_tolerance} {
+            set edge north
+        } elseif {$x <= $edge_tolerance} {
+            set edge west
+        } elseif {$x >= $source_width - $edge_tolerance} {
+            set edge east
+        } else {
+            error "floorplan: pin $name of $def is on no edge"
+        }
+        lappend pins [list $name $edge $layer_name $x1 $y1 $x2 $y2 $status $x $y]
+    }
+    if {!$same} {
+        # Along each edge in the source's order
+        set placed {}
+        foreach edge {south north west east} {
+            set along [expr {$edge in {south north} ? 8 : 9}]
+            set on_edge [lsort -integer -index $along [lsearch -all -inline -index 1 $pins $edge]]
+            if {[llength $on_edge] == 0} continue
+            set positions [lmap pin $on_edge { lindex $pin $along }]
+            set spacing [tcl::mathfunc::min {*}[lmap a [lrange $positions 0 end-1] b [lrange $positions 1 end] { expr {$b - $a} }]]
+            set layer [$tech findLayer [lindex $on_edge 0 2]]
+            set grid [$block findTrackGrid $layer]
+            if {$edge in {south north}} {
+                lassign [$grid getGridPatternX 0] origin count step
+                set scale $scale_x
+                set margin $margin_x
+                set core_end [$core xMax]
+            } else {
+                lassign [$grid getGridPatternY 0] origin count step
+                set scale $scale_y
+                set margin $margin_y
+                set core_end [$core yMax]
+            }
+            set spacing [expr {int(ceil(double($spacing) / $step)) * $step}]
+            set previous ""
+            foreach pin $on_edge {
+                lassign $pin name edge layer_name x1 y1 x2 y2 status x y
+                set position [expr {$margin + ([lindex $pin $along] - $margin) * $scale}]
+                set position [expr {$origin + round(($position - $origin) / double($step)) * $step}]
+                if {$previous ne "" && $position < $previous + $spacing} { set position [expr {$previous + $spacing}] }
+                if {$position > $core_end} { error "floorplan: the $edge pins run past the core's end at $name" }
+                set previous $position
+                switch $edge {
+                    south { set x $position }
+                    north { set x $position; set y [expr {$y - $source_height + [$die yMax]}] }
+                    west { set y $position }
+                    east { set y $position; set x [expr {$x - $source_width + [$die xMax]}] }
+                }
+                lappend placed [list $name $edge $layer_name $x1 $y1 $x2 $y2 $status $x $y]
+            }
+            puts [format "floorplan: %d %s pins scaled by %.4f along the edge, closest spacing %.3f um" \
+                [llength $on_edge] $edge $scale [expr {$spacing / double([$block getDbUnitsPerMicron])}]]
+        }
+        set pins $placed
+    }
+    set copied 0
+    foreach pin $pins {
+        lassign $pin name edge layer_name x1 y1 x2 y2 status x y
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} { error "floorplan: pin $name of $def is not a port of this block" }
         set layer [$tech findLayer $layer_name]
@@ -171,7 +248,7 @@ proc copy_signal_pins {def} {
         incr ports
     }
     if {$copied != $ports} { error "floorplan: $def gives $copied signal pins, the block has $ports" }
-    puts "floorplan: $copied signal pins copied from $def"
+    puts "floorplan: $copied signal pins [expr {$same ? {copied} : {scaled}}] from $def"
 }
 if {[info exists ::env(PIN_SOURCE)]} {
     copy_signal_pins $::env(PIN_SOURCE)
