@@ -529,6 +529,130 @@ least +41.0 ps. SLVT is 1.92% of the cells, the skew 60.6 ps, the insertion
 263.5 ps, the power 95.6 mW at TT and the drop 2.07%. The macro lead of the
 1.0 GHz grade is kept.
 
+Compact derivative
+------------------
+
+Release 1.4 adds a compact derivative, ``beaune_ptr_compact``: release 1.2's
+block (the 28-bit token epoch, 1.0 GHz) implemented again from synthesis in
+a smaller slot of the same 1.6:1 shape in a second chip. Every port stays on
+its release 1.2 edge in the same order along it, with ``core_clk`` at the
+south-west corner. The module, cell and ports keep the name ``beaune_ptr``,
+as the 1.1 GHz grade's do. Release 1.1's layout, the release 1.2 ECO on it
+and the 1.1 GHz grade are built and signed off as before, to the same final
+layouts. The derivative's targets are the 1.0 GHz grade's but for the
+outline:
+
+================================ ===================== =====================
+target                           1.0 GHz grade         compact derivative
+================================ ===================== =====================
+starting utilization             48%                   56%
+core aspect ratio                1.6:1                 1.595 to 1.605
+die area                         24,842 um2            21,100 to 21,550 um2
+pins                             by the pin placer     release 1.2's edges and order
+================================ ===================== =====================
+
+Everything else stands: ``core_clk`` at 1,000 ps and ``feed_clk`` at
+2.56 ns in ``func``, both at 10 ns in ``shift``, the same uncertainties,
+port budgets and 1.0 ns bounds, hold at SS, TT and FF, 350 ps of insertion
+and 80 ps of skew at SS, SLVT at most 35% of cells, chains of at most 500
+flops, M1 to M7, 65% of M6 and M7 tracks to signals, 2.5% static drop per
+rail with 2 mW a macro, DRC and LVS, at most 74,000 cells, and the bench's
+cycle figures. The derivative's own aim is setup at SS of at least +30 ps
+and hold at FF of at least +8 ps at sign-off.
+
+Outline
+~~~~~~~
+
+The outline is counted as the 1.0 GHz grade's was: the synthesized cells
+and the macros over the core. Synthesis of release 1.2's RTL at 1.0 GHz
+gives 4,821.2 um2 of cells (11,425.7 um2 with the macros at their Liberty
+area), and the 24 macros take 6,741.5 um2 at their LEF area, 11,562.7 um2 in
+all. At 56% that needs 20,647.6 um2, a 1.6:1 core of 181.76 x 113.60 um.
+On the grid of 0.27 um rows and 0.054 um sites the core is 421 rows and
+3,368 sites, 181.872 x 113.670 um (20,673.4 um2, 1.600:1, 55.9%), and the
+die with the same 1.08 um margin is 184.032 x 115.830 um, 21,316.4 um2,
+14.2% less than 24,842 um2.
+
+Floorplan
+~~~~~~~~~
+
+The arrangement is the 1.0 GHz grade's, derived from the same data flow:
+orders enter from the south, the check macros stand in two staggered rows of
+face-to-face pairs (MY on the west, R0 on the east), the feed path takes a
+strip at the west edge, and the four text macros stand at the north edge
+facing the egress pins. One set of floorplan, pin, grid and clock scripts
+builds both floorplans: they find every macro, pin and sink by query and
+take the die and the arrangement from the layout's settings (the
+derivative's settings give only the core, the risk band's height, the
+placed utilization bound and its repair margins).
+
+- Channels. Eleven macro widths (91.96 um) and ten channels fill the core
+  width less the 20 um feed strip and 2 um at the east edge, which leaves
+  6.79 um a channel, 6.75 um on the site grid (8.21 um in the 1.0 GHz
+  grade). A channel faces the pin edges of one pair, 2 x 210 signal pins on
+  M4 over 33.6 um. Across 6.75 um it has 187 M3, 140 M5 and 105 M7 tracks
+  running north-south, 432 in all, and 360 to 415 (386 on average) after
+  the M5 straps and the M7 strap groups, which stand over seven of the ten
+  channels, against 447 to 517 in the 1.0 GHz grade's 8.21 um channels. The read data of a pair (128 nets) ends in
+  its D registers at the foot of the channel, so the nets that cross the
+  channel's mouth are the pair's write data, masks and addresses and the
+  read data's way down, and the rows of the channel (5.67 um between the
+  halos) hold those registers.
+- Bands. The macro heights do not scale. Two check rows take 68.28 um with
+  their halos and the text macros 34.14 um, so the 9.18 um (34 rows) that the core
+  loses in height comes out of the band of decoder and risk logic under the
+  check rows: the check rows start 36 rows (9.72 um) over the core's south
+  edge, against 70 rows (18.9 um). On release 1.2's layout that band held
+  1,227 um2 of cells at 37% of its rows, the channels 2,252 um2 at 40%, the
+  feed strip 700 um2 at 29% and the north band 1,940 um2 at 39%. The
+  derivative's 1,523 um2 of rows in the south band hold at most about
+  760 um2 at 50%, so about 470 um2 of the decoder and risk cells move up
+  into the channels' feet and the feed strip, which have room at about 50%.
+- Pins. The floorplan takes release 1.2's signal pins (release 1.1's placed
+  layout) and scales each pin's place along its edge from that core to this
+  one (x 0.9253 on both axes), on the nearest track of its layer and at
+  least two tracks (0.096 um) after the pin before it. So the 362 south,
+  291 north and 83 west pins keep their edges and order; the order and
+  record pins keep the middle 60% of the south edge, the egress pins the
+  middle 45% of the north edge, and the feed pins the west edge beside the
+  check rows. ``core_clk`` lands 1.97 um from the south-west corner. The
+  check rows move 9.18 um down while the west pins scale by 0.9253, so the
+  feed pins land between 20.4 and 79.9 um, beside the check rows (10.8 to
+  79.1 um) but up to 0.8 um over their top.
+- Clock. The trunk runs from the root buffer at the south-west corner to the
+  centre of the register mass, about 11 um shorter than in the 1.0 GHz grade
+  (the core's centre moves 7 um west and 4.6 um south), with the same H-tree
+  level, macro branch and render queue gate branch. The trunk's share of
+  the insertion delay falls by a few ps, and the leaf trees span a smaller
+  area; the skew bound of 80 ps and the macro lead stand.
+- Grid. The same strap widths and pitches: M5 every 5.4 um (2.16 um over the
+  macros), M6 every 5.4 um for each net, and eight M7 straps under each bump
+  column of a net. The chip's bumps keep their 40 um pitch and offsets from
+  the die's lower-left corner, VDD at (10 + 40i, 10 + 40j) um and VSS at
+  (30 + 40i, 30 + 40j) um with 16 um pads. Over the smaller die that is five
+  VDD and four VSS columns, and VDD rows at 10, 50 and 90 um and VSS rows at
+  30, 70 and 110 um (the last pad hangs over the north edge and feeds the
+  strap ends under it), 120 VDD and 96 VSS feed points against 160 and 120.
+  The VSS column at x = 190 um no longer reaches the core, so VSS's M7 ends
+  at 155.3 um and the last 27.6 um of the core at the east edge take VSS
+  along M6 alone. The project's floorplan check counts 29.0% of the M6 and
+  M7 tracks under straps, which leaves 71% to signals against the 65% bar.
+- Drop. About 89 mW at TT (release 1.2's 89.3 mW, same netlist and clock)
+  is 128 mA over 20,673 um2, 17% more current a unit area than over
+  24,147 um2. The M7 columns carry 17% more a column, and the VDD north band
+  over the 90 um row is fed from one side only: the 130 um row's pads miss
+  the smaller die. Scaled from release 1.2's 1.87% on VDD, the drop is about
+  2.2%. A model of the M6 and M7 mesh puts VDD lower, at about 1.3%, and
+  VSS higher, at 2.7 to 3.1% at the east edge, where only M6 carries it.
+  Sign-off measures both rails on the derivative's own bumps, and more VSS
+  straps at the east edge are the remedy if VSS misses.
+- Hold. The routed repair runs on the flow's extraction as before, and then a
+  last repair reads sign-off's own extraction of the routed layout (the
+  step of release 1.2's ECO), with a margin for each endpoint class: flop
+  data, macro inputs and the scan input ports' first flops. Each class's
+  margin is set from the measured move between the flow's extraction and
+  sign-off's and from sign-off's own timer.
+
 RTL freeze
 ----------
 
