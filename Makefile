@@ -47,13 +47,14 @@ all: ci-flow
 # equivalence and scan checks. Release 1.2's patched copies follow: their
 # bench, coverage and mutants, the directed epoch bench, the refill proof
 # and its failure on a wrong threshold, and the ECO's edits. Then the
-# 1.1 GHz grade's flow through global placement, with its equivalence,
-# floorplan checks and sign-off's early checks. Every step runs, and the
-# count is of the steps that passed.
+# 1.1 GHz grade's and the compact derivative's flows through global
+# placement, side by side, with their equivalence, floorplan checks and
+# sign-off's early checks. Every step runs, and the count is of the steps
+# that passed.
 CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan \
 	equivalence-final check-scan-chains check-scan-shift \
 	ci-eco1-function eco1-epoch eco1-formal eco1-formal-wrong-threshold eco1-edits \
-	grade-stitch grade-equivalence grade-check-floorplan grade-early
+	side-by-side-stitch side-by-side-equivalence grade-check-floorplan compact-check-floorplan side-by-side-early
 ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \

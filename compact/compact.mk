@@ -63,3 +63,15 @@ compact-picture: compact-finish
 # Continuous integration: the derivative's flow through global placement,
 # its floorplan checks and sign-off's early checks
 ci-compact: compact-stitch compact-check-floorplan compact-early
+
+# The grade's and the derivative's flows through global placement side by
+# side, each at the flow's own thread count, then both equivalence checks
+# and both sets of sign-off's early checks side by side, for continuous
+# integration.
+.PHONY: side-by-side-stitch side-by-side-equivalence side-by-side-early
+side-by-side-stitch: eco1-rtl build/$(DESIGN)/3_2_stitch.odb
+	$(MAKE) --no-print-directory -j 2 grade-stitch compact-stitch
+side-by-side-equivalence: side-by-side-stitch
+	$(MAKE) --no-print-directory -j 2 grade-equivalence compact-equivalence
+side-by-side-early: side-by-side-stitch
+	$(MAKE) --no-print-directory -j 2 grade-early compact-early

@@ -26,6 +26,16 @@ set check_row_bottom 9.72
 # placement repair. Its bound keeps about the same headroom over that.
 set max_placed_utilization 0.65
 
+# Hold repair on the global routes
+# With a positive margin this repair also pads ends that already meet it but
+# read narrow for coupling and variation. In the derivative's first layout it
+# padded 820 such ends with 496 cells, against 212 in release 1.1's layout,
+# and 160 of them stand on the egress output ports, which sign-off then
+# reads at +53.7 ps of hold at FF (+45.1 ps in release 1.2's layout with no
+# cell). A margin just under zero leaves that padding out; the ends that miss
+# are padded by the routed repairs, which pad missed ends only.
+set route_hold_margin -0.5
+
 # Repair on sign-off's extraction
 # Hold margin of each endpoint class in ps on sign-off's own extraction of
 # the routed layout: the +8 ps aim at the fast corner, the distance from this

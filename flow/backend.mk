@@ -137,14 +137,15 @@ $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
 	mkdir -p $(VIEWS)
 	cp $(VIEW_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef $@
 
-# Sign-off of the three layouts: release 1.1's, rebuilt to GDS with its
+# Sign-off of the four layouts: release 1.1's, rebuilt to GDS with its
 # views; the functional ECO on it (eco/eco.mk), whose views are the 1.0 GHz
-# grade's hand-off set; and the 1.1 GHz grade (grade/grade.mk) with its own
-# views. Each runs every mode and corner of the sign-off command, then the
-# project's own checks, which read the views back against the whole run's
-# extraction. Each part runs to the end, and any failing fails the target.
+# grade's hand-off set; the 1.1 GHz grade (grade/grade.mk) and the compact
+# derivative (compact/compact.mk), each with its own views. Each runs every
+# mode and corner of the sign-off command, then the project's own checks,
+# which read the views back against the whole run's extraction. Each part
+# runs to the end, and any failing fails the target.
 SIGNOFF_JOBS := 8
-signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views
+signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views compact-gds compact-views
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks \
@@ -154,4 +155,6 @@ signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views
 	$(MAKE) --no-print-directory eco1-checks || failed=1; \
 	$(MAKE) --no-print-directory grade-signoff || failed=1; \
 	$(MAKE) --no-print-directory grade-checks || failed=1; \
+	$(MAKE) --no-print-directory compact-signoff || failed=1; \
+	$(MAKE) --no-print-directory compact-checks || failed=1; \
 	exit $$failed

@@ -51,7 +51,9 @@ global_route -congestion_iterations 100 -congestion_report_file $results/5_2_con
 estimate_parasitics -global_routing
 report_timing_summary $results/5_1_global
 repair_timing -setup -setup_margin 5
-repair_hold 5
+# A layout's settings may give this repair a hold margin of their own.
+if {![info exists route_hold_margin]} { set route_hold_margin 5 }
+repair_hold $route_hold_margin
 detailed_placement
 global_connect
 check_placement
