@@ -240,7 +240,8 @@ count fell in release 1.1 because hold repair needs about 4,200 fewer
 buffers after the scan re-stitch and the macro clock branch. The first
 estimate, about 50,000, was the error, not the design, and the design is
 neither padded nor cut to move the count. Release 1.2's ECO adds 601 cells
-and removes 382, for 37,073 placed instances (run final_4).
+and removes 382, for 37,073 placed cells, or 37,097 placed instances with
+the 24 macros (run final_4).
 
 CONVERTERS may be 2 or 4, and 4, the top of that range, is built. The first
 synthesis of the full RTL with four converters gave 31,860 cells, 8,170 of

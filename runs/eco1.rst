@@ -146,7 +146,7 @@ each macro.
 ======================================== ============================ ============================
 figure                                   final_3 (release 1.1)        final_4, ECO layout (1.2)
 ======================================== ============================ ============================
-placed instances                         36,878                       37,073 (+195)
+placed instances (with the macros)       36,878                       37,097 (+219)
 registers                                8,174                        8,190
 cell area                                5,874.4 um2                  5,896.6 um2 (+22.2, +0.4%)
 SLVT share of the cells                  0.98%                        1.77%

@@ -99,7 +99,8 @@ comes from run final_5 and is the same in this run. The grade at 909 ps:
 setup +41.0 ps at SS (+594.7 ps in shift), hold +6.7 ps at FF, 37,373
 placed instances, SLVT 1.92%, 95.56 mW at TT, a static drop of 2.07%,
 263.5 ps of insertion and 60.6 ps of skew at SS. The 1.0 GHz grade: setup
-+76.2 ps, hold +9.6 ps, 37,073 placed instances, 89.33 mW, 1.87%.
++76.2 ps, hold +9.6 ps, 37,097 placed instances (37,073 cells and the 24
+macros), 89.33 mW, 1.87%.
 
 Continuous integration ran on a fresh clone of commit 9e27b14 with an
 empty home folder, while this run shared the machine, and printed "ci: 18

@@ -75,7 +75,7 @@ Liberty) and the static drop that rests on it are estimates.
 | clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
 | SLVT share of cells | at most 35% | 1.92% | 1.77% | 0.98% |
 | outline | 1.6:1, 48% utilization, fixed at RTL freeze | same die, pins and pin order as release 1.2 (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
-| placed instances | about 37,000 (corrected plan) | 37,373 | 37,073 | 36,878 |
+| placed instances, with the 24 macros | about 37,000 (corrected plan) | 37,373 | 37,097 | 36,878 |
 | ECO size | goals set before the first ECO layout | none (laid out again) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
 | cell area | none set | 5,936.3 um2 | 5,896.6 um2 | 5,874.4 um2 |
 | routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
