@@ -26,6 +26,24 @@ set check_row_bottom 9.72
 # placement repair. Its bound keeps about the same headroom over that.
 set max_placed_utilization 0.65
 
+# Clock tree
+# In the derivative's second layout (attempt 2 of its run record) the skew
+# over every register and macro pin read 79.2 ps of 80 at SS on sign-off's
+# extraction. The macro clock pins led the registers' mean by 53.0 ps (mean
+# 206.0 against 259.0 ps), where release 1.1 read 29.6 ps: the macro branch
+# is shorter in the smaller core, and six of the eight arms already took the
+# smallest size offered (BUFx8_ASAP7_75t_SL) and still came 6 to 13 ps ahead
+# of their aim in the flow's estimate. The latest registers were the render
+# queue's gated ones (273.5 ps, 14.5 ps after the mean). The arms may take
+# the two smaller super-low-Vt buffers as well, and, as in the 1.1 GHz
+# grade, the render queue's clock gates and the branch buffers (the gate
+# centre and the H-tree taps) are super-low Vt.
+set grade_settings(clock) {
+    macro_arm_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+    gate_cell ICGx4_ASAP7_75t_SL
+    branch_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+}
+
 # Hold repair on the global routes
 # With a positive margin this repair also pads ends that already meet it but
 # read narrow for coupling and variation. In the derivative's first layout it
