@@ -435,3 +435,111 @@ slack-by-group tables.
      - note
      - The module name stays, so that the chip's netlist and the bench take either grade in the same slot. The integration notes list which views belong to which grade, and the grade's constraints carry its 909 ps period. The models themselves carry no grade name: open.
      - the integration notes
+
+Findings on the plan of the compact derivative (release 1.4)
+------------------------------------------------------------
+
+The specification's section on the compact derivative (as first written),
+the layout settings and scripts that build its floorplan and grid, the
+bump feed points and the derivative's limits were given to a reviewer with
+no part in them, who had only those, the specification's targets and the
+kit's views. The review came after the derivative's first layout (attempt 1
+of its run record) had been routed and signed off, and before attempts 2
+and 3, so its findings could act only on those. The reviewer recomputed in
+full the outline, the row and site grid, the channel widths and tracks, the
+trunk length and the strap share, and estimated the band room, the routing
+at the channel mouths and the drop with a model of the M6 and M7 mesh; the
+insertion, the skew and the hold margins were not computed. Each row is a
+finding, with the change made or the reason for none, and the run or check
+that covers it. Run final_6 is the whole sign-off of the four layouts; the
+derivative's run record holds the attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The outline, row and site grid agree: 181.872 x 113.670 um, 1.600:1, 55.9%, die 21,316.4 um2 inside 21,100 to 21,550. The limits' comment gives 21,150 where its goal gives 21,100.
+     - note
+     - None to the limits, which are locked; the goal is 21,100.
+     - sign-off's ``goals`` (die area, aspect ratio); ``compact-check-floorplan`` (outline, utilization 55.9%)
+   * - F2
+     - The core loses 9.18 um (34 rows) in height, not 9.14 um.
+     - note
+     - The specification gives 9.18 um.
+     - the specification
+   * - F3
+     - The 362, 291 and 83 pins of the three edges were not checked against the netlist, and each edge has room for several times as many at two tracks.
+     - note
+     - The floorplan log counts the pins of each edge and fails unless every port is placed, and the floorplan check reads every pin on its edge.
+     - ``compact-check-floorplan`` (``pin_sides``, ``pin_middles``); the floorplan log
+   * - F4
+     - Scaling keeps the order but the pin regions are not enforced, and the west pins, scaled from the core, can end above the check rows, which move down 9.18 um unscaled.
+     - risk
+     - The west pins land between 20.4 and 79.9 um beside check rows at 10.8 to 79.1 um, up to 0.8 um over their top, and the specification says so. The order and record pins and the egress pins stay in the middle of their edges. Sign-off's ``frozen`` check compares the ports and pin order with release 1.2's layout.
+     - sign-off's ``frozen`` (ports, pin order) in run final_6; ``compact-check-floorplan`` (``pin_middles``)
+   * - F5
+     - The channel width of 6.75 um, with 5.67 um of rows between the halos, agrees.
+     - note
+     - None.
+     - ``compact-check-floorplan`` (``macro_pairs``)
+   * - F6
+     - After the M5 and M7 straps a channel has 360 to 415 free tracks north-south (386 on average), not about 420, against about 416 nets at its mouth.
+     - risk
+     - The specification gives the reviewer's figures. The global route after the tree found no edge over capacity in any attempt; the router noted 5.4% of the die over 100%, tightest 121 to 123% at a symbol pair's pin edge, and detailed routing left no violation.
+     - the run record's floorplan table; the flow's router checks (0 violations); the congestion picture
+   * - F7
+     - An upper pair's nets reach the south band only through the gap between two lower pairs or over the lower macros on M5 and M7, which the plan does not treat.
+     - risk
+     - None to the floorplan, which is the 1.0 GHz grade's. The global route found no edge over capacity there.
+     - the same global route figures and congestion picture
+   * - F8
+     - The channels are already about half full, so they cannot take the cells that leave the band under the check rows; the feed strip has room for most, and about 70 um2 has nowhere near to go. The outer west text macro stands 0.21 um inside the feed strip.
+     - risk
+     - None before placement. The placer took about 470 um2 out of the band into the feed strip (325 um2) and the north band (125 um2), not the channels (19 um2), with every band at 46 to 50%, and setup at sign-off keeps +48.8 ps.
+     - the run record's band figures (attempt 1); sign-off's ``slack``
+   * - F9
+     - The band under the check rows has half its east-west tracks for the same fan-out from the 324 south pins.
+     - risk
+     - None. The global route after the tree found no edge over capacity in that band.
+     - the flow's global route; the congestion picture
+   * - F10
+     - The trunk is 11.9 um shorter (1.6 ps); insertion and skew were not computed.
+     - note
+     - Insertion and skew are read on sign-off's extraction. Attempt 2 read 79.2 ps of skew with the macro pins 53.0 ps ahead of the registers; attempt 3 let the macro arms take smaller buffers and read 69.8 ps, with 263.6 ps of insertion.
+     - ``check-clock-tree`` on the derivative in run final_6; the run record
+   * - F11
+     - The straps take 27.4% of the M6 and M7 tracks by the reviewer's count, against the plan's 29.0%; both pass the 65% bar.
+     - note
+     - The specification gives the floorplan check's count, and the project's track check reads the routed layout.
+     - ``check-track-share`` (74.7% and 73.0% left to signals)
+   * - F12
+     - The power file has 120 VDD feed points, not 121, and the 1.0 GHz grade's has 160, not 161.
+     - note
+     - The specification gives 120 and 96 against 160 and 120.
+     - the specification; ``check-views`` (supply pins against the feed points)
+   * - F13
+     - The VSS bump column at x = 190 um no longer reaches the core, so the last 27.6 um at the east edge take VSS along M6 alone; a mesh model gives 2.7 to 3.05% of drop there against 2.5%.
+     - serious
+     - None before the layout; more VSS straps at the east edge were the remedy kept ready. Sign-off read VSS at 2.03% (14.2 mV), its worst point at the east edge by ``u_pos[7]``, under the limit, so no strap was added.
+     - sign-off's ``ir`` in run final_6
+   * - F14
+     - The plan's 2.2% for VDD is pessimistic; the model gives about 1.3%, and the one-sided north band is not the worst point.
+     - note
+     - None. Sign-off read VDD at 1.58%.
+     - sign-off's ``ir`` in run final_6
+   * - F15
+     - The narrower channels must also hold the macro-input hold cells, and the per-class hold margins were unmeasured first values.
+     - risk
+     - The margins were set from attempt 1's measured distance between the flow's timer and sign-off's on sign-off's extraction (9.5, 9.5 and 10 ps). The chosen layout has 357 macro-input hold cells (release 1.2: 334) and 1,122 in all, and hold at FF reads +10.5 ps at sign-off.
+     - ``compact-hold-buffers``; sign-off's ``slack``; the run record
+   * - F16
+     - Release 1.2's placed cells come to about 62.2% of the new core, 2 to 3 points under the 65% bound.
+     - note
+     - None. The floorplan check read 60.9% after placement, and sign-off reads 62.1% on the final layout.
+     - ``compact-check-floorplan`` (``placed_utilization``); sign-off's figures

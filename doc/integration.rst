@@ -362,6 +362,80 @@ agreed with the routed block within 2.6 ps in the functional models and
 5.0 ps in the shift models (run final_5). The routing rules row is open on
 the grade's configuration too, for the same reason as on the others.
 
+The compact derivative
+----------------------
+
+Release 1.4 adds a compact derivative of the 1.0 GHz grade,
+``beaune_ptr_compact``, for a second chip with a smaller slot of the same
+shape. It is release 1.2's block (the 28-bit token epoch, 1.0 GHz) laid out
+again from synthesis, with the same module name, ports, constraints,
+budgets and port behaviour as release 1.2's layout. Its figures come from
+run final_6 (the derivative's run record compares them with release 1.2's
+layout), and the release run gives them again.
+
+The die is 184.032 x 115.830 um (21,316.4 um2, 14.2% less than 24,842 um2),
+with the core 1.08 um inside it, and the same orientation: the wide side
+east-west and the south edge toward the host order queue. Every port stays
+on its release 1.2 edge and in the same order along it, and sign-off's
+``frozen`` check compares the ports and pin order with the ECO layout's.
+The pin places scale with the core, so they are not those of release 1.2:
+
+======================================================== ===== ===========================================
+ports                                                    edge  place along the edge, um from the corner
+======================================================== ===== ===========================================
+``core_clk``                                             south x = 1.98
+``ord_tdata``, ``ord_tvalid``, ``ord_tready``            south x = 51.95 to 144.25
+``ack_data``, ``ack_valid``, ``ack_ready``               south x = 57.76 to 92.12, among the order pins
+``core_rst_n``, ``test_mode``, ``scan_en``, core scan    south x = 148.4 to 179.9
+``md_*``, ``feed_clk``, ``feed_rst_n``, feed scan        west  y = 20.4 to 79.8
+``tx_*``                                                 north x = 53.05 to 131.92
+======================================================== ===== ===========================================
+
+The bumps keep their rule, measured from the die's lower-left corner: VDD
+at (10 + 40i, 10 + 40j) um and VSS at (30 + 40i, 30 + 40j) um, 40 um apart
+for each rail, with 16 um pads. Over the smaller die that gives five VDD
+columns (x = 10 to 170 um) in rows at 10, 50 and 90 um, and four VSS columns
+(x = 30 to 150 um) in rows at 30, 70 and 110 um, the last hanging 2.2 um
+over the north edge. The derivative's sign-off feed points are in
+``signoff/beaune_ptr_compact.power.toml``: 120 on VDD and 96 on VSS, one on
+each M7 strap under each pad.
+
+The derivative draws 89.2 mW at TT on the bench's workload activity, of
+which 72.9 mW is the macros at the limits' 2 mW each (an estimate, as
+above), 16.2 mW without them. Sign-off reads a static drop of 1.58%
+(11.1 mV) on VDD and 2.03% (14.2 mV) on VSS at TT. The VSS worst point is
+at the east edge (x = 176.4 um), where the VSS column at x = 190 um misses
+the die and M6 alone carries VSS over the last 27.6 um of the core; a chip
+that lays its bumps elsewhere relative to the block must check the drop
+again.
+
+At sign-off the derivative meets setup at SS with +48.8 ps in function and
++702.6 ps in shift, and hold at FF with +10.5 ps, from ``ord_tdata[118]``
+into its pin register. Its core clock insertion is 263.6 ps and its skew
+69.8 ps at SS over every register and macro clock pin. The render queue's
+gated registers arrive 17.7 ps before the registers' mean at SS. The
+chains hold up to 475 flops.
+
+Which views belong to which layout:
+
+====================================== =============================================
+folder                                 views of
+====================================== =============================================
+``build/eco1/views``                   the 1.0 GHz grade (release 1.2's layout)
+``build/beaune_ptr_1100mhz/views``     the 1.1 GHz grade
+``build/beaune_ptr_compact/views``     the compact derivative
+``build/beaune_ptr/views``             release 1.1's layout, kept for reference
+====================================== =============================================
+
+The derivative's views have the same file and cell names as the others and
+the same constraints as the 1.0 GHz grade, so only the abstract's size
+(184.032 x 115.830 um) tells them apart. The chip must take every view of
+a slot from one folder. The derivative's views were read back like the
+others': every port group's worst setup and hold slack and the clock
+insertion of each functional model agreed with the routed block within
+5.6 ps (run final_6). The routing rules row is open on the derivative's
+configuration too, for the same reason as on the others.
+
 Known limitations
 -----------------
 
@@ -389,7 +463,7 @@ Known limitations
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
   violation, and its opens and shorts check no fault (release 1.2, and
-  release 1.1's layout, and the 1.1 GHz grade). All three sign-off configurations carry the row. Sign-off's
+  release 1.1's layout, the 1.1 GHz grade and the compact derivative). All four sign-off configurations carry the row. Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 

@@ -654,6 +654,28 @@ placed utilization bound and its repair margins).
   margin is set from the measured move between the flow's extraction and
   sign-off's and from sign-off's own timer.
 
+Outcome
+~~~~~~~
+
+The derivative closed by implementation, with no RTL change, in its third
+layout (run final_6; the derivative's run record gives each attempt). The
+first met every target and both aims, but its global-route hold repair
+padded 820 narrowly met ends with 496 cells, 160 of them on the egress
+output ports, for 1,598 hold cells against release 1.2's 1,347. The second
+gave that repair a margin just under zero and had 1,139, but read 79.2 ps
+of skew of 80, with the macro clock pins 53.0 ps ahead of the registers:
+the macro branch is shorter in the smaller core, and its arms came early at
+their smallest size. The third let the arms take two smaller super-low-Vt
+buffers and built the render queue's gate branch in the super-low Vt. The
+chosen layout reads setup +48.8 ps at SS and hold +10.5 ps at FF at
+sign-off, with the worst setup path in the token count's refill out of a
+token macro and the worst hold path from ``ord_tdata[118]`` into its pin
+register. The skew is 69.8 ps and the insertion 263.6 ps at SS, SLVT 1.47%
+of the cells, 1,122 hold cells, the power 89.2 mW at TT, and the drop 1.58%
+on VDD and 2.03% on VSS, whose worst point is at the east edge, as the
+review of the plan expected. The render queue's gated registers arrive
+17.7 ps before the registers' mean at SS.
+
 RTL freeze
 ----------
 
