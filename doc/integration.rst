@@ -342,8 +342,10 @@ TT     188.9 ps         207.4 ps         47.2 ps    112.3 ps         123.8 ps
 FF     160.8 ps         176.8 ps         40.2 ps    92.2 ps          101.6 ps
 ====== ================ ================ ========== ================ ================
 
-The render queue's clock gates and their gate centre buffer are SLVT in this
-grade, as the macro branch is in both, and the registers alone lie within
+The render queue's clock gates, their gate centre buffer and the four H-tree
+tap buffers are SLVT in this grade, as the macro branch is in both (the
+grade's settings give the SLVT sizes to every branch buffer, and the taps
+take them too), and the registers alone lie within
 14.2 ps of each other at SS. The macro clock pins still lead on purpose.
 
 The grade draws 95.6 mW at TT on the bench's workload activity, of which

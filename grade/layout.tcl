@@ -11,7 +11,8 @@
 # BUFx12f, median 297.9 ps against 279.3 ps, post-tree log), and the skew
 # over every register and macro pin read 76.9 ps of 80 on sign-off's
 # extraction. That branch is built in the super-low Vt, as the macro branch
-# is: the gates and the gate centre buffer, eight gates and one buffer.
+# is: the eight gates and the gate centre buffer. The branch buffer sizes
+# below also serve the four H-tree tap buffers, which are super-low Vt too.
 set grade_settings(clock) {
     gate_cell ICGx4_ASAP7_75t_SL
     branch_buffers {BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}

@@ -165,15 +165,24 @@ timer on sign-off's extraction before the repair, and sign-off's own
 figure for that class after it. Sign-off's figures by class for attempt 1
 come from a timer session on sign-off's FF extraction with sign-off's own
 inputs, outside the sign-off command; for attempts 2 and 3 only the
-block's worst, which is a flop data path, was read. The margins (9.5 ps
+block's worst, which is a flop data path, was read. Attempt 1 ran with
+first margins of 10, 10 and 12 ps and added no cell. The margins (9.5 ps
 for flop data and macro inputs, 10 ps for the scan inputs) were set from
 attempt 1's distance between the flow's timer and sign-off's on the same
 extraction (0.3, 0.1 and 0.7 ps), the +8 ps aim and 1 ps for the nets that
-the repair splits. In attempts 2 and 3 the move from the flow's extraction
+the repair splits, and attempts 2 and 3 ran with them. In attempts 2 and 3 the move from the flow's extraction
 to sign-off's grew to 4.5 to 5.5 ps for flop data: without the global
 route's padding, the flow's routed repair pads ends to just over its
 12 ps margin on its own extraction, and those ends read lower on
 sign-off's. The last repair caught them with 4 and 1 cells.
+
+A class whose margin is above the smallest gets the difference as hold
+uncertainty on its capture clock pins for the repair alone. The step's log
+shows it acting: in attempt 1, with the first margins of 10, 10 and 12 ps,
+the scan input class read 13.2 ps before and 11.2 ps with its 2 ps of
+added uncertainty. The macro inputs did not move, and the flop data
+class, which counts every register data pin, read 11.2 ps, its worst then
+on a scan input.
 
 Against release 1.2
 -------------------

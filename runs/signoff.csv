@@ -37,6 +37,25 @@ beaune_ptr_1100mhz,setup_slack_ns,0.040953
 beaune_ptr_1100mhz,synth_cells,32084
 beaune_ptr_1100mhz,timed_endpoints,38347
 beaune_ptr_1100mhz,wire_length_um,276284
+beaune_ptr_compact,bench_check_cycles_per_order,1
+beaune_ptr_compact,bench_converters,4
+beaune_ptr_compact,bench_decision_cycles,6
+beaune_ptr_compact,bench_render_cycles_per_order,2
+beaune_ptr_compact,cell_area_um2,5883.32
+beaune_ptr_compact,converter_cycles_per_order,8
+beaune_ptr_compact,core_area_um2,20673.4
+beaune_ptr_compact,core_aspect_ratio,1.6
+beaune_ptr_compact,die_area_um2,21316.4
+beaune_ptr_compact,excepted_endpoints,348
+beaune_ptr_compact,exceptions,15
+beaune_ptr_compact,hold_slack_ns,0.010487
+beaune_ptr_compact,max_delays_ns,1
+beaune_ptr_compact,period_ns,1
+beaune_ptr_compact,power_mw,89.1548
+beaune_ptr_compact,setup_slack_ns,0.048806
+beaune_ptr_compact,synth_cells,32038
+beaune_ptr_compact,timed_endpoints,38346
+beaune_ptr_compact,wire_length_um,277281
 beaune_ptr_eco1,bench_check_cycles_per_order,1
 beaune_ptr_eco1,bench_converters,4
 beaune_ptr_eco1,bench_decision_cycles,6

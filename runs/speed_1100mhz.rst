@@ -71,7 +71,8 @@ Attempt 1 met both aims at sign-off (setup +35.5 ps against +20, hold
   the 80 ps limit. Attempt 2 builds that branch in SLVT, as the macro branch
   is: the eight render queue gates (``ICGx4_ASAP7_75t_SL``) and the gate
   centre buffer, which then took ``BUFx8_ASAP7_75t_SL`` at 278.2 ps against
-  277.9 ps. The skew fell to 65.1 ps.
+  277.9 ps. The same setting gives the SLVT sizes to the four H-tree tap
+  buffers, which are sized from the same list. The skew fell to 65.1 ps.
 - Hold at FF read +12.1 ps in the flow and +6.7 ps at sign-off, from
   ``u_order_path.u_ingress.beat_data[17]`` into ``u_tok[1].u_macro``. The
   routed repair's margin was 12 ps; attempt 2 takes 14 ps, so that hold at

@@ -10,7 +10,9 @@ parser on its own clock keeps each symbol's reference price and collar band
 current. The block runs at 1.0 GHz on ASAP7 with the metal stack cut at M7,
 as one flat level, `beaune_ptr`, with 24 SRAM macros. From release 1.3 it
 also comes in a 1.1 GHz speed grade, `beaune_ptr_1100mhz`, with the same
-die, pins and pin order.
+die, pins and pin order, and from release 1.4 in a compact derivative,
+`beaune_ptr_compact`, at 1.0 GHz in a die 14% smaller with every pin on
+its edge in the same order.
 
 ![Routed layout of release 1.2, the ECO layout of run final_4](runs/beaune_ptr_eco1_final.png)
 
@@ -18,6 +20,7 @@ die, pins and pin order.
 
 | release | commit | records | what changed |
 |---|---|---|---|
+| 1.4 | see below | runs/compact.rst, runs/final_6.rst | a compact derivative of release 1.2's block, laid out again from synthesis in a 184.032 x 115.830 um die with release 1.2's pin edges and order; the other three layouts unchanged |
 | 1.3 | 9e27b14 | runs/release_1_3.rst, runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
 | 1.1 | 8f7f27c | runs/release_1_1.rst, runs/final_3.rst | chains stitched again in clock-tree order, macro clock branch of its own, delay cells for hold repair: 1,322 hold buffers instead of 5,542 |
@@ -37,28 +40,38 @@ Release 1.3 adds the 1.1 GHz grade (grade/, constraints/func_1100mhz.sdc
 and constraints/shift_1100mhz.sdc, signoff/beaune_ptr_1100mhz.toml): the
 same patched RTL, flow scripts and floorplan, synthesized and laid out
 again for a 909 ps core clock, with release 1.1's signal pins
-(runs/speed_1100mhz.rst). `make signoff` now builds and signs off three
-layouts, and the grade's hand-off views are in
+(runs/speed_1100mhz.rst), and the grade's hand-off views are in
 build/beaune_ptr_1100mhz/views.
 
 ![Routed layout of the 1.1 GHz grade, run final_5](runs/beaune_ptr_1100mhz_final.png)
 
+Release 1.4 adds the compact derivative (compact/,
+signoff/beaune_ptr_compact.toml and its power sources): the same patched
+RTL and 1.0 GHz constraints, synthesized and laid out again in a 1.6:1 core
+sized for 56% starting utilization, with release 1.2's signal pins scaled
+along their edges, and a last hold and setup repair on sign-off's own
+extraction (runs/compact.rst). `make signoff` builds and signs off four
+layouts, and the derivative's hand-off views are in
+build/beaune_ptr_compact/views.
+
+![Routed layout of the compact derivative, run final_6](runs/beaune_ptr_compact_final.png)
+
+![Congestion at global route after placement, the derivative's floorplan (attempt 2 of its record, the same placement as the chosen attempt 3)](runs/beaune_ptr_compact_route_congestion.png)
+
 ## Targets and results
 
-This is release 1.3, built from commit 9e27b14, and the figures below come
-from its release run (runs/release_1_3.rst), which gave every figure of run
-final_5 (runs/final_5.rst) again. It signs off the three layouts that the
-release keeps: release 1.1's layout, release 1.2's ECO layout (the 1.0 GHz
-grade) and the 1.1 GHz grade. `make signoff` on a clean checkout of that
-commit gave SIGNOFF OPEN on all three configurations: 28 checks passed on
-release 1.1's layout, 29 on the ECO layout and 29 on the grade, and on each
-the router's rule check stayed open on a fault of the sign-off command. All
-ten of the project's own checks passed on each layout. Sign-off's release
-bars (`signoff run --release`), under which nothing may be open, then gave
-SIGNOFF FAIL on that same item on each configuration. The design is
-therefore **not signed off**. The 1.0 GHz figures equal those of release
-1.2. The records, the integration notes and this README were brought up to
-release 1.3 in later commits, which change documents only.
+This is release 1.4. The figures below come from run final_6
+(runs/final_6.rst), `make signoff SIGNOFF_FLAGS=--record` at commit
+fbfcaf8, which signed off the four layouts that the release keeps: release
+1.1's layout, release 1.2's ECO layout (the 1.0 GHz grade), the 1.1 GHz
+grade and the compact derivative. It gave SIGNOFF OPEN on all four
+configurations: 27 checks passed on release 1.1's layout, 28 on each of the
+others, and on each the router's rule check stayed open on a fault of the
+sign-off command. All ten of the project's own checks passed on each
+layout. The figures of the first three layouts equal those of release 1.3.
+The design is **not signed off**: sign-off's release bars (`signoff run
+--release`), under which nothing may be open, fail on that item, as in
+every release so far. The release run is recorded in runs/release_1_4.rst.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
@@ -66,28 +79,28 @@ path into or out of a macro, the hold at the macro inputs, the macro power
 (2 mW assumed for each macro at 1.0 GHz and 2.2 mW at 1.1 GHz, on top of its
 Liberty) and the static drop that rests on it are estimates.
 
-| target | limit | 1.1 GHz grade (release 1.3) | 1.0 GHz grade (release 1.2) | release 1.1 |
-|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz; 909 ps for the grade | met, +41.0 ps (shift +594.7 ps) | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
-| hold at SS, TT and FF | 0 ps | met, +6.7 ps at FF | met, +9.6 ps at FF | +9.7 ps at FF |
-| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 0.9 ns) | met (crossings bounded at 1.0 ns) | met |
-| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of up to 496 flops | met, 20 chains of 364 to 486 flops | same |
-| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
-| SLVT share of cells | at most 35% | 1.92% | 1.77% | 0.98% |
-| outline | 1.6:1, 48% utilization, fixed at RTL freeze | same die, pins and pin order as release 1.2 (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
-| placed instances, with the 24 macros | about 37,000 (corrected plan) | 37,373 | 37,097 | 36,878 |
-| ECO size | goals set before the first ECO layout | none (laid out again) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
-| cell area | none set | 5,936.3 um2 | 5,896.6 um2 | 5,874.4 um2 |
-| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
-| M6 and M7 tracks left to signals | at least 65% | 74.2%, 72.1% | 74.2%, 72.1% | same |
-| static IR drop | at most 2.5% a rail | 2.07% VDD at 95.6 mW (est.) | 1.87% VDD at 89.3 mW (est.) | same |
-| power without the macros, TT | none set | 17.54 mW | 16.41 mW | 16.37 mW |
-| converter cycles per order | at most 8 | 8 (4 converters, 2 cycles an order) | 8 | same |
-| cycles per decision | at most 1 | 1 | 1 | same |
-| decision latency | at most 7 cycles | 6 | 6 | same |
-| token refill window | none set | after whole multiples of 2^28 epochs (62.5 s) | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
-| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | same |
-| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | every view read back clean | same |
+| target | limit | compact derivative (release 1.4) | 1.1 GHz grade (release 1.3) | 1.0 GHz grade (release 1.2) | release 1.1 |
+|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz; 909 ps for the grade | met, +48.8 ps (shift +702.6 ps) | met, +41.0 ps (shift +594.7 ps) | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
+| hold at SS, TT and FF | 0 ps | met, +10.5 ps at FF | met, +6.7 ps at FF | met, +9.6 ps at FF | +9.7 ps at FF |
+| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 1.0 ns) | met (crossings bounded at 0.9 ns) | met (crossings bounded at 1.0 ns) | met |
+| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of up to 475 flops | met, 20 chains of up to 496 flops | met, 20 chains of 364 to 486 flops | same |
+| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.6 ps, 69.8 ps (est.) | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
+| SLVT share of cells | at most 35% | 1.47% | 1.92% | 1.77% | 0.98% |
+| outline | 1.6:1, 48% utilization, fixed at RTL freeze; the derivative 56%, die 21,100 to 21,550 um2 | die 184.032 x 115.830 um (21,316 um2), core 1.600:1, 55.9% at synthesis; release 1.2's pin edges and order (sign-off's frozen check) | same die, pins and pin order as release 1.2 (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
+| placed instances, with the 24 macros | about 37,000 (corrected plan) | 36,814 | 37,373 | 37,097 | 36,878 |
+| ECO size | goals set before the first ECO layout | none (laid out again) | none (laid out again) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
+| cell area | none set | 5,883.3 um2 | 5,936.3 um2 | 5,896.6 um2 | 5,874.4 um2 |
+| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
+| M6 and M7 tracks left to signals | at least 65% | 74.7%, 73.0% | 74.2%, 72.1% | 74.2%, 72.1% | same |
+| static IR drop | at most 2.5% a rail | 1.58% VDD, 2.03% VSS at 89.2 mW (est.) | 2.07% VDD at 95.6 mW (est.) | 1.87% VDD at 89.3 mW (est.) | same |
+| power without the macros, TT | none set | 16.23 mW | 17.54 mW | 16.41 mW | 16.37 mW |
+| converter cycles per order | at most 8 | 8 | 8 (4 converters, 2 cycles an order) | 8 | same |
+| cycles per decision | at most 1 | 1 | 1 | 1 | same |
+| decision latency | at most 7 cycles | 6 | 6 | 6 | same |
+| token refill window | none set | after whole multiples of 2^28 epochs (68.7 s) | after whole multiples of 2^28 epochs (62.5 s) | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
+| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | same |
+| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | every view read back clean | every view read back clean | same |
 
 The planned size was first estimated at about 50,000 placed instances. The
 first routed layout (run final_1, 41,245) showed that estimate to be wrong,
@@ -98,7 +111,7 @@ cut for the count.
 
 ## Closed and open
 
-Closed on all three layouts: function (bench, coverage, mutants, gate-level
+Closed on all four layouts: function (bench, coverage, mutants, gate-level
 runs), equivalence, crossings, timing in both modes at every corner,
 clocks, electrical rules, placement, grid, power, static drop, DRC and LVS,
 the outline goals, and the project's own checks, the hand-off views'
@@ -111,9 +124,12 @@ bit 17 held at 1), a proof of the refill for every stored word and epoch
 pair, and the ECO netlist's equivalence with the patched RTL. On the 1.1
 GHz grade also the frozen footprint of the ECO layout (ports, pins, pin
 order and outline), every target of the grade, and its aims of +20 ps of
-setup at SS and +5 ps of hold at FF.
+setup at SS and +5 ps of hold at FF. On the compact derivative also its
+outline goals, release 1.2's ports and pin order (sign-off's frozen check),
+every target of the 1.0 GHz grade, and its aims of +30 ps of setup at SS
+and +8 ps of hold at FF.
 
-Open: the router rule check inside the sign-off command, on all three
+Open: the router rule check inside the sign-off command, on all four
 configurations. Its script starts the router with the technology's top
 routing layer, Pad, although the limits set M7, and the router stops while
 reading the technology with "V9 does not have any vias", before any wire is
@@ -131,8 +147,10 @@ does, with a counter preset that only the project's own simulations can
 take. Thin margins: in the 1.0 GHz grade the clock skew over every
 register and macro pin is close to its 80 ps limit, because the macro pins
 lead on purpose, and hold at FF passes by 9.6 ps; in the 1.1 GHz grade hold
-at FF passes by 6.7 ps and the longest chain holds 496 flops of 500; and
-neither grade has been timed flat inside the chip.
+at FF passes by 6.7 ps and the longest chain holds 496 flops of 500; in
+the compact derivative the VSS drop is 2.03% of 2.5% at its east edge and
+the render queue's gated registers arrive 17.7 ps before the registers'
+mean; and no layout has been timed flat inside a chip.
 What was not checked is listed in the integration notes.
 
 ## Using the repository
@@ -152,11 +170,15 @@ patched copies, the directed epoch bench, the refill proof and its failure
 on a wrong threshold, and the ECO's endpoint comparison, and prints how many
 of these steps passed. For release 1.3 it then runs the 1.1 GHz grade's
 flow through placement and scan stitching, its equivalence check, the
-floorplan check and the sign-off command's early checks (about 22 minutes
-in all). `make signoff` builds the three layouts from a clean checkout to
-GDS and their views and runs the three whole sign-offs and the project's
-own checks on each. `make grade-gds` builds the grade's layout alone, and
-`make grade-views` its views into build/beaune_ptr_1100mhz/views. `make eco1-views` writes the
+floorplan check and the sign-off command's early checks, and for release
+1.4 the same for the compact derivative, the two flows side by side (about
+20 minutes in all). `make signoff` builds the four layouts from a
+clean checkout to GDS and their views and runs the four whole sign-offs and
+the project's own checks on each. `make grade-gds` builds the grade's
+layout alone, and `make grade-views` its views into
+build/beaune_ptr_1100mhz/views; `make compact-gds` and `make compact-views`
+do the same for the compact derivative, and `make compact-power-sources`
+writes its bump feed points for sign-off. `make eco1-views` writes the
 hand-off views of the ECO layout (the abstract, a timing model for each mode
 and corner, the netlist, the parasitics and the constraints of both modes)
 into build/eco1/views, and `make views` those of release 1.1's layout into
@@ -177,9 +199,10 @@ step that each runs.
 | eco/ | release 1.2: the RTL, model and testbench patches, the ECO's endpoint comparison, layout steps and make include, its design description and refill proof |
 | constraints/ | the `func` and `shift` modes, of each grade |
 | grade/ | release 1.3: the 1.1 GHz grade's make include, layout settings and design description |
+| compact/ | release 1.4: the compact derivative's make include and layout settings |
 | flow/ | the technology script, the flow library and the block's setup, floorplan, grid, clock and ECO files |
 | scripts/ | the project's own checks and report scripts |
-| signoff/ | the sign-off configurations of the three layouts, the locked limits and the open items |
+| signoff/ | the sign-off configurations of the four layouts, their power sources, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, review tables |
 | runs/ | run table, run records and pictures |
 
