@@ -20,7 +20,7 @@ its edge in the same order.
 
 | release | commit | records | what changed |
 |---|---|---|---|
-| 1.4 | see below | runs/compact.rst, runs/final_6.rst | a compact derivative of release 1.2's block, laid out again from synthesis in a 184.032 x 115.830 um die with release 1.2's pin edges and order; the other three layouts unchanged |
+| 1.4 | 333499b | runs/release_1_4.rst, runs/compact.rst, runs/final_6.rst | a compact derivative of release 1.2's block, laid out again from synthesis in a 184.032 x 115.830 um die with release 1.2's pin edges and order; the other three layouts unchanged |
 | 1.3 | 9e27b14 | runs/release_1_3.rst, runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
 | 1.1 | 8f7f27c | runs/release_1_1.rst, runs/final_3.rst | chains stitched again in clock-tree order, macro clock branch of its own, delay cells for hold repair: 1,322 hold buffers instead of 5,542 |
@@ -56,22 +56,23 @@ build/beaune_ptr_compact/views.
 
 ![Routed layout of the compact derivative, run final_6](runs/beaune_ptr_compact_final.png)
 
-![Congestion at global route after placement, the derivative's floorplan (attempt 2 of its record, the same placement as the chosen attempt 3)](runs/beaune_ptr_compact_route_congestion.png)
-
 ## Targets and results
 
-This is release 1.4. The figures below come from run final_6
-(runs/final_6.rst), `make signoff SIGNOFF_FLAGS=--record` at commit
-fbfcaf8, which signed off the four layouts that the release keeps: release
-1.1's layout, release 1.2's ECO layout (the 1.0 GHz grade), the 1.1 GHz
-grade and the compact derivative. It gave SIGNOFF OPEN on all four
-configurations: 27 checks passed on release 1.1's layout, 28 on each of the
-others, and on each the router's rule check stayed open on a fault of the
-sign-off command. All ten of the project's own checks passed on each
-layout. The figures of the first three layouts equal those of release 1.3.
-The design is **not signed off**: sign-off's release bars (`signoff run
---release`), under which nothing may be open, fail on that item, as in
-every release so far. The release run is recorded in runs/release_1_4.rst.
+This is release 1.4, built from commit 333499b, and the figures below come
+from its release run (runs/release_1_4.rst), which gave every figure of run
+final_6 (runs/final_6.rst) again but the bench's simulation time. It signs
+off the four layouts that the release keeps: release 1.1's layout, release
+1.2's ECO layout (the 1.0 GHz grade), the 1.1 GHz grade and the compact
+derivative. `make signoff` on a clean checkout of that commit gave SIGNOFF
+OPEN on all four configurations: 28 checks passed on release 1.1's layout
+and 29 on each of the others, and on each the router's rule check stayed
+open on a fault of the sign-off command. All ten of the project's own
+checks passed on each layout. Sign-off's release bars (`signoff run
+--release`), under which nothing may be open, then gave SIGNOFF FAIL on
+that same item on each configuration. The design is therefore **not signed
+off**. The figures of the first three layouts equal those of release 1.3.
+The release record and this README's release row were written in later
+commits, which change documents only.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
