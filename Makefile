@@ -219,7 +219,9 @@ include flow/backend.mk
 include scripts/checks.mk
 include tests/converters.mk
 include eco/eco.mk
+include eco/eco2.mk
 include tests/eco1_formal.mk
+include tests/eco2_formal.mk
 include tests/eco1_epoch.mk
 include grade/grade.mk
 include compact/compact.mk

@@ -676,6 +676,122 @@ on VDD and 2.03% on VSS, whose worst point is at the east edge, as the
 review of the plan expected. The render queue's gated registers arrive
 17.7 ps before the registers' mean at SS.
 
+Stored bucket on every order (release 1.5)
+------------------------------------------
+
+Release 1.5 changes one rule of the token table on the 1.0 GHz grade's
+layout, release 1.2's ECO layout, whose base layers are taken as made. The
+change is metal-only: no cell is added, removed, resized or moved, and only
+connections and their wires change. Its sign-off configuration is
+``beaune_ptr_eco2``; the module, cell and ports keep the name
+``beaune_ptr``.
+
+Until release 1.4 only an accepted order and a token configuration write a
+session's bucket. An order rejected for another check (credit, headroom,
+collar or halt) hands its refilled bucket and its epoch to the session's
+messages of the next three cycles, but stores nothing. A session whose
+orders are all rejected therefore keeps an old last epoch, and after 2^28
+epochs (68.7 s) of rejects its elapsed count wraps and its next order can
+find a nearly empty bucket. From release 1.5 the write enable of the token
+table at U is
+
+    token_write = data_order | data_config_token
+
+so every order that passes decoding (not malformed and not out of range)
+stores its refilled count, less one if it is accepted, with its own epoch
+as the last epoch. A rejected order stores the refilled count unchanged.
+The stored entry is then exactly the bucket that the order hands on, and the
+forwarding and the stored-entry rule agree at a wrap. The position and
+credit tables keep their rule: only accepted orders and configurations
+write them. ``data_order`` and ``data_config_token`` are the stage D
+registers that the layout already has. Their OR equals
+``data_token_writer`` in every reachable state, but that register does not
+drive the changed gates, so the RTL names the two that do and the
+equivalence check pairs the design register by register.
+
+============================== ================================== ===================================
+layout                         token table written by             rule of
+============================== ================================== ===================================
+release 1.1                    accepted orders, token configs     Token refill in release 1.1
+release 1.2 ECO (1.0 GHz)      accepted orders, token configs     Token refill, release 1.2
+1.1 GHz grade                  accepted orders, token configs     Token refill, release 1.2
+compact derivative             accepted orders, token configs     Token refill, release 1.2
+release 1.5 (1.0 GHz)          every decoded order, token configs Token refill, release 1.5
+============================== ================================== ===================================
+
+Netlist change
+~~~~~~~~~~~~~~
+
+In release 1.2's final netlist each bank's write enable register
+(``update_token_write[0]`` and ``[1]``) takes its D input from an OA211
+gate, Y = (A1 | A2) & B & C. A1 is the accept term from a buffer of the
+decision tree, A2 is ``data_config_token``, B the reset term and C the
+bank select. The ``data_order`` register has only a QN output, and an
+inverter on it already drives ``data_order`` at its true polarity to five
+gate inputs. The change moves A1 of both OA211 gates from the accept net to
+that inverter's output, which then drives seven inputs. Two nets change:
+the accept buffer's net loses two loads and the inverter's net gains them.
+The layout script finds the two gates and the inverter by query from the
+registers' names and checks each cell's type and pins before it edits.
+
+The inverter sits about 17 um south of the two gates, which sit about 20 um
+south of the write enable registers. The accept term is the last decision of
+the U cycle, while the new source is a register output behind one inverter,
+so the setup slack of the two write enable registers grows by several
+hundred picoseconds. The shortest path into them becomes the ``data_order``
+register, the inverter, about 17 um of wire, the OA211 and about 20 um of
+wire. It is several gates and 37 um longer than the shortest hold paths
+that pass today, so hold at FF should keep more than the +8 ps aim. The
+inverter's five existing loads see about 17 um more wire and two more
+inputs, a few picoseconds later.
+
+If a path misses, the only remedies are the choice of source net, a swap of
+the like pins A1 and A2, and the route of the two nets. No cell may be
+sized or added.
+
+Layout change
+~~~~~~~~~~~~~
+
+The ECO starts from release 1.2's routed database. It reconnects the two
+pins, removes the wires of the two changed nets, and routes only those two
+nets again on M2 to M7 (their pin access drops to the M1 pins as before).
+Every other net keeps its wires exactly: the router sees them as fixed
+shapes in a scratch copy of the layout, and only the two nets' new wires
+are copied back into the database. Fill, taps, cells, the clock tree and the
+supply grid stay as they are, so the masks of the base layers and M1 do not
+change.
+
+Targets
+~~~~~~~
+
+Every target of the 1.0 GHz grade stands: ``core_clk`` at 1,000 ps with
+30 ps setup and 8 ps hold uncertainty and ``feed_clk`` at 2.56 ns in
+``func``, both 10 ns in ``shift``, the port budgets, the 1.0 ns bounds on
+crossings and resets, hold at SS, TT and FF, insertion of at most 350 ps
+and skew of at most 80 ps at SS, SLVT at most 35% of cells, chains of at
+most 500 flops, M1 to M7, 65% of the M6 and M7 tracks to signals, 2.5%
+static drop, DRC and LVS, one check a cycle and the bench's latency figures,
+with release 1.2's exact die. Sign-off compares the layout with release
+1.2's final layout and keeps its base layers, clock tree, ports, pins and
+outline, with 0 cells added, removed, resized or moved and 2 to 20 nets
+routed again, so an unedited layout fails. The aims are hold at FF of at
+least +8 ps and setup at SS no more than 5 ps below release 1.2's +76.2 ps.
+
+Tests
+~~~~~
+
+Release 1.2's bench, model and patches stay as they are and keep running for
+the layouts that keep its rule. A bench patch and a model patch, applied
+after release 1.2's, give the new rule. In the directed epoch bench the
+case "no hand-over after 4 cycles" now expects the full bucket that the
+halted order stored, and a new case rejects a session for credit on every
+order across a preset 2^28 wrap and then accepts it. A formal proof shows
+that the entry each order stores equals the bucket that it hands on, and
+fails on release 1.2's RTL. Sign-off's own bench cannot reach 2^28 epochs,
+so a mutant that reverts the write enable survives it, and the directed
+bench kills it. The directed bench runs on the patched RTL, on the ECO's
+final netlist and on release 1.2's final netlist, where it must fail.
+
 RTL freeze
 ----------
 
