@@ -46,14 +46,17 @@ all: ci-flow
 # netlist, whose chains are stitched again after the tree, with its
 # equivalence and scan checks. Release 1.2's patched copies follow: their
 # bench, coverage and mutants, the directed epoch bench, the refill proof
-# and its failure on a wrong threshold, and the ECO's edits. Then the
+# and its failure on a wrong threshold, and the ECO's edits. Release 1.5's
+# function checks run beside release 1.2's, and its directed bench and store
+# proof run on its RTL and fail on release 1.2's. Then the
 # 1.1 GHz grade's and the compact derivative's flows through global
 # placement, side by side, with their equivalence, floorplan checks and
 # sign-off's early checks. Every step runs, and the count is of the steps
 # that passed.
 CI_STEPS := ci-function bench-converters-2 stitch equivalence early check-floorplan \
 	equivalence-final check-scan-chains check-scan-shift \
-	ci-eco1-function eco1-epoch eco1-formal eco1-formal-wrong-threshold eco1-edits \
+	side-by-side-function eco1-epoch eco1-formal eco1-formal-wrong-threshold eco1-edits \
+	eco2-epoch eco2-epoch-1-2 eco2-formal eco2-formal-1-2 \
 	side-by-side-stitch side-by-side-equivalence grade-check-floorplan compact-check-floorplan side-by-side-early
 ci:
 	@passed=0; failed=""; \
@@ -223,5 +226,7 @@ include eco/eco2.mk
 include tests/eco1_formal.mk
 include tests/eco2_formal.mk
 include tests/eco1_epoch.mk
+include tests/eco2_epoch.mk
 include grade/grade.mk
 include compact/compact.mk
+include scripts/compare.mk

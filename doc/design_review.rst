@@ -543,3 +543,116 @@ derivative's run record holds the attempts.
      - note
      - None. The floorplan check read 60.9% after placement, and sign-off reads 62.1% on the final layout.
      - ``compact-check-floorplan`` (``placed_utilization``); sign-off's figures
+
+Findings on the metal-only ECO of release 1.5
+---------------------------------------------
+
+Before the first layout edit, the specification's section on release 1.5
+(with its netlist and layout change, which is the edit plan) and the RTL
+patch were given to a reviewer with no part in them, who had only those two
+texts and none of the RTL around the patch, so the findings that need the
+rest of the risk check rest on reasoning. G1 to G15 are its findings; K1 to
+K3 are the cases the plan itself names. Each row gives the change made or
+the reason for none, and the run, test or check that covers it. Run final_7
+is the whole sign-off of the five layouts, and the ECO's run record has the
+edit and its slacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The patch changes only the write enable. If the write data held ``refilled - 1`` or kept the old epoch for a rejected order, a rejected order would now store a wrong bucket.
+     - serious
+     - None needed. The write data is release 1.2's: the refilled count, less one only when accepted, with the order's epoch, which is exactly what U hands on.
+     - ``eco2-formal`` (the stored entry equals the U register's bucket, count, burst, shift and all 28 epoch bits); ``eco2-epoch`` (exact counts)
+   * - G2
+     - A proof of the count alone, or a wrap case without exact counts, lets a mutant through that stores the count and keeps the old epoch.
+     - serious
+     - The proof compares the whole entry, the epoch included. The wrap case counts exactly ten orders accepted after the wrap and then two rejected for tokens.
+     - ``eco2-formal``; ``eco2-epoch`` (case "credit rejects across the wrap")
+   * - G3
+     - Storing on a reject is invisible only if the refill adds up; a fractional rate or a rate of 0 would starve a session.
+     - note
+     - None needed. The rate is 2^R whole tokens an epoch with R from 0 to 15, so min(B, min(B, T + d1 x 2^R) + d2 x 2^R) = min(B, T + (d1 + d2) x 2^R). The interface states this.
+     - the interface, Token refill in release 1.5; ``eco2-epoch`` (every case below 2^24 keeps release 1.2's counts)
+   * - G4
+     - ``data_order`` must be 0 for malformed and out-of-range orders and 1 for halted orders and every reject.
+     - case
+     - None needed: the decoder sets the order flag only for a well-formed order in range, and the halt is a reject reason at U. A halted order stores in case "no hand-over after 4 cycles".
+     - ``eco2-epoch`` (cases "no hand-over after 4 cycles" and "only malformed and out of range across the wrap", the latter seen to fail once on a copy in which malformed orders also store)
+   * - G5
+     - A session with no orders, or with only malformed ones, still wraps after 2^28 epochs.
+     - note
+     - The interface says so and keeps the host's refresh rule for such sessions.
+     - ``eco2-epoch`` (the idle cases "window 2^28" and "across the wrap 3" keep their release 1.2 counts)
+   * - G6
+     - If ``token_write`` drove any register besides the two bank write enables, the RTL would change where the netlist does not.
+     - case
+     - None needed: ``token_write`` feeds only ``update_token_write``. The equivalence check pairs every register by name.
+     - ``eco2-equivalence`` (equal); ``eco2-equivalence-1-2`` (release 1.2's netlist differs at the two write enables alone)
+   * - G7
+     - The patch must reach release 1.5's copy alone.
+     - case
+     - The patch is applied to the copy in ``build/eco2``; the other four layouts rebuild to their release 1.4 final DEFs.
+     - run final_7 (sha256 of the final DEFs); their own equivalence checks
+   * - G8
+     - The edit equals the RTL change only if the inverter carries ``data_order`` at its true polarity, the gates are distinct and B and C are the plain reset and bank terms.
+     - case
+     - The edit checks the cell types, that the inverter sits on the register's QN, that the two gates differ and share the accept net. The equivalence check runs with only the scan and test mode inputs held.
+     - ``eco2-equivalence``; sign-off's ``equiv`` and ``rtl`` in run final_7
+   * - G9
+     - The first cycle after reset could write a garbage entry.
+     - case
+     - None needed: ``data_order`` is cleared by the core reset, and B is the reset term.
+     - ``eco2-formal`` (reset free at every cycle); sign-off's bench (reset tests) on release 1.5's configuration
+   * - G10
+     - The inverter's five old loads see a new route and two more inputs, and could lose setup slack.
+     - case
+     - None needed. On sign-off's SS extraction they went from +681.9 to +660.1 ps; the block's worst path is elsewhere and unchanged.
+     - ``eco2-paths``; sign-off's ``slack``
+   * - G11
+     - Hold into the write enables through the new input, with clock skew.
+     - minor
+     - None needed: +82.4 and +82.7 ps at FF on sign-off's extraction. The write enables' worst hold path is still the bank select (+43.7 ps).
+     - ``eco2-paths``; sign-off's ``slack``
+   * - G12
+     - The new wires must avoid fill, the clock tree and the grid.
+     - case
+     - The scratch copy holds every other net's wires and the grid as fixed shapes; the fill is filler cells with no signal metal. The router ended with 0 violations, and the merged layout is checked as a whole.
+     - the flow's final checks (0 route and antenna violations); sign-off's ``drc``, ``routing`` and ``antenna``
+   * - G13
+     - M1 must not change; the via masters must exist in the database; the accept buffer keeps loads.
+     - case
+     - The router uses the technology's and the layout's own vias, and the replay fails on an unknown via. The accept net keeps 19 loads.
+     - ``eco2-gds-xor`` (M1 unchanged; V1 and M2 to M7 differ); sign-off's ``structure`` and ``lvs``
+   * - G14
+     - Antenna ratio on the new wires, with no diode allowed.
+     - minor
+     - None needed.
+     - the flow's final checks (0); sign-off's ``antenna``
+   * - G15
+     - The wrap case covers one session, one bank and one reject reason.
+     - case
+     - A second wrap case was added on a bank 1 session rejected for the halt ("halt rejects across the wrap on bank 1"). Headroom and collar rejects across a wrap, and every reason on each bank, are not run.
+     - ``eco2-epoch``; ``eco2-epoch-1-2`` and ``eco2-epoch-gates-1-2`` (fail on release 1.2 on both banks' cases)
+   * - K1
+     - On the fixed RTL, release 1.2's epoch bench fails its case "no hand-over after 4 cycles", because the halted order at the wrap minus 3 now stores a full bucket.
+     - case
+     - Release 1.5's bench patch expects the stored bucket there; release 1.2's bench stays for the other layouts.
+     - ``eco2-epoch``; ``eco1-epoch`` (unchanged, on release 1.2's RTL)
+   * - K2
+     - Equivalence fails if the RTL names a flag that the layout change does not use (``data_token_writer``).
+     - case
+     - The RTL names ``data_order`` and ``data_config_token``, the registers that the edit uses.
+     - ``eco2-equivalence-writer`` (fails at the two write enables on RTL that names ``data_token_writer``); sign-off's ``equiv`` and ``rtl``
+   * - K3
+     - Sign-off gives the same verdict with or without the fix.
+     - case
+     - The directed bench runs on both netlists in ``make signoff``, and the configuration asks for 2 to 20 rerouted nets. Sign-off refuses release 1.2's own layout as release 1.5's, because it is the start of the frozen comparison.
+     - ``eco2-epoch-gates`` and ``eco2-epoch-gates-1-2`` in run final_7; sign-off's ``frozen`` and ``goals``

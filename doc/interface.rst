@@ -159,7 +159,8 @@ stated under Feed updates against orders.
 
 An accepted order subtracts q from the headroom that it used, the notional
 from the credit, and one token from the refilled count. A rejected order
-writes no table.
+writes no table, except in release 1.5, where every decoded order writes its
+session's token bucket (Token refill in release 1.5).
 
 Token refill
 ------------
@@ -225,7 +226,7 @@ of the session queued ahead of it, because such an order would take tokens
 from a bucket that the configuration then refills. Sending it between
 16.8 ms and 60 s after the last write keeps every session out of the
 windows. A session whose orders are all rejected writes no last epoch, so
-it counts as idle here.
+it counts as idle here, except in release 1.5.
 
 The times above are those of the 1.0 GHz grade. In the 1.1 GHz grade the
 rule in epochs is the same and every time scales with the core period: an
@@ -246,6 +247,44 @@ the following epoch finds the full burst as well (less one for each
 accepted order between them), where the stored entry would give
 T + D x 2^R with D = 0. The bucket is then as full as the true elapsed time
 allows. Release 1.1 behaves the same way at whole multiples of 2^24 epochs.
+
+Token refill in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.2's 1.0 GHz layout with one rule changed. Every
+order that passes decoding (one that is neither malformed nor out of range)
+stores its session's bucket: the refilled count, less one if the order is
+accepted, with E(n) as the last epoch. A token configuration stores as
+before. So an order rejected for halt, collar, headroom, credit or tokens
+now writes the token table, and writes no other table. Malformed and
+out-of-range orders write nothing and hand nothing on. The release 1.1
+layout, the release 1.2 layout, the 1.1 GHz grade and the compact derivative
+keep the rule above, in which only accepted orders and configurations write.
+
+The refill adds a whole 2^R tokens an epoch and stops at B, so storing the
+refilled count at an earlier epoch never changes what a later order finds
+while the difference stays under 2^24 epochs:
+min(B, min(B, T + d1 x 2^R) + d2 x 2^R) = min(B, T + (d1 + d2) x 2^R). The
+records differ from release 1.2's only where a session's last write is
+2^24 epochs or more before an order. The entry that an order stores is now
+the bucket that it hands on, so the hand-over and the stored entry agree
+across a wrap.
+
+The windows of the rule above now open after whole multiples of 2^28
+epochs since the session's last decoded order, not its last accepted one.
+A session whose orders are all rejected therefore stays out of the windows
+as long as it sends an order at least once every 2^28 - W epochs, which is
+more than 68 s for every burst and rate. A session with no orders at all,
+or whose orders are all malformed, is idle and needs the refresh as before.
+
+For example, session 9 has burst 10, rate shift 0 and no tokens left after
+an accepted order at epoch 5,000. Its account then runs out of credit, and
+its orders, one a second, are all rejected for credit for 70 s. In release
+1.2 its last epoch stays at 5,000, so once credit is restored an order at
+epoch 5,000 + 2^28 finds D = 0 and no tokens, and is rejected for tokens
+where 10 were due. In release 1.5 each rejected order stored a full bucket
+with its own epoch, so that order finds the full burst of 10 and is
+accepted.
 
 Token refill in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

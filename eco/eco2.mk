@@ -152,3 +152,46 @@ eco2-paths: $(ECO2_VIEW_SPEFS)
 			> $(ECO2_DIR)/paths_after_$$corner.log 2>&1 || { tail -20 $(ECO2_DIR)/paths_after_$$corner.log; exit 1; }; \
 		cat $(ECO2_DIR)/paths_before_$$corner.rpt $(ECO2_DIR)/paths_after_$$corner.rpt; \
 	done
+
+# The equivalence check must fail where the layout change and the RTL part:
+# on release 1.2's final netlist, and on RTL that names data_token_writer,
+# which equals data_order | data_config_token only in reachable states. Each
+# target passes when the check finds exactly the two write enables apart.
+.PHONY: eco2-equivalence-1-2 eco2-equivalence-writer
+# $(call eco2_equivalence_apart,TARGET,RTL_DIR,SYNTH_DIR,NETLIST,EQ_DIR)
+define eco2_equivalence_apart
+	@$(MAKE) --no-print-directory equivalence-run EQ_RTL_FILES="$(addprefix $(2)/,$(notdir $(RTL_FILES)))" EQ_SYNTH_DIR=$(3) \
+		EQ_RESULTS=$(3) EQ_LAYOUT_NETLIST=$(4) EQ_DIR=$(abspath $(5)) REFERENCE_INCLUDE=$(2) > $(5).log 2>&1; status=$$?; \
+	log=$(5)/layout/equivalence.log; \
+	points=$$(grep -o 'points that differ, with registers paired by name or behaviour ([0-9]*): .*' $$log 2>/dev/null); \
+	if [ $$status -ne 0 ] && grep -q 'Verdict: NOT-EQUIVALENT' $$log 2>/dev/null \
+		&& [ "$$points" = 'points that differ, with registers paired by name or behaviour (2): u_order_path.u_risk.update_token_write[0]$$_DFF_P_:data, u_order_path.u_risk.update_token_write[1]$$_DFF_P_:data' ]; then \
+		echo "PASS $(1): the check parts them at the two token write enables alone"; \
+	else \
+		echo "FAIL $(1): status $$status, $${points:-no list of differing points}; see $(5).log and $$log"; exit 1; \
+	fi
+endef
+
+eco2-equivalence-1-2: $(ECO2_SYNTH_DIR)/synth.v
+	$(call eco2_equivalence_apart,$@,$(ECO2_DIR)/rtl,$(ECO2_SYNTH_DIR),$(ECO_DIR)/6_final_functional.v,$(ECO2_DIR)/equivalence_release_1_2)
+
+ECO2_WRITER_DIR := $(ECO2_DIR)/writer
+eco2-equivalence-writer: $(ECO2_DIR)/6_final.odb $(ECO2_DIR)/rtl.done
+	rm -rf $(ECO2_WRITER_DIR) && mkdir -p $(ECO2_WRITER_DIR)/synth
+	cp -r $(ECO2_DIR)/rtl $(ECO2_WRITER_DIR)/rtl
+	sed -i 's/^\(\s*wire token_write\s*=\s*\)data_config_token | data_order;/\1data_config_token | data_token_writer;/' \
+		$(ECO2_WRITER_DIR)/rtl/risk_check.v
+	grep -q 'wire token_write    = data_config_token | data_token_writer;' $(ECO2_WRITER_DIR)/rtl/risk_check.v \
+		|| { echo "FAIL eco2-equivalence-writer: the write enable was not changed in the copy"; exit 1; }
+	$(SYNTHESIZE) $(ECO2_WRITER_DIR)/synth $(PLATFORM_DIR) $(SDC) $(ECO2_WRITER_DIR)/rtl \
+		$(addprefix $(ECO2_WRITER_DIR)/,$(RTL_FILES)) > $(ECO2_WRITER_DIR)/synth/synth.log 2>&1 \
+		|| (tail -20 $(ECO2_WRITER_DIR)/synth/synth.log; exit 1)
+	$(call eco2_equivalence_apart,$@,$(ECO2_WRITER_DIR)/rtl,$(ECO2_WRITER_DIR)/synth,$(ECO2_DIR)/6_final_functional.v,$(ECO2_WRITER_DIR)/equivalence)
+
+# Sign-off's function checks on the patched copies, for continuous
+# integration, beside release 1.2's on the other half of the machine
+.PHONY: ci-eco2-function side-by-side-function
+ci-eco2-function: eco2-sources
+	signoff run signoff/$(DESIGN)_$(ECO2).toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_$(ECO2)
+side-by-side-function: eco1-sources eco2-sources
+	$(MAKE) --no-print-directory -j 2 ci-eco1-function ci-eco2-function

@@ -137,15 +137,18 @@ $(VIEWS)/$(DESIGN)_%.spef: $(call stamp,$(VIEW_SPEFS))
 	mkdir -p $(VIEWS)
 	cp $(VIEW_PARASITICS)/$(shell echo $* | tr a-z A-Z).spef $@
 
-# Sign-off of the four layouts: release 1.1's, rebuilt to GDS with its
-# views; the functional ECO on it (eco/eco.mk), whose views are the 1.0 GHz
-# grade's hand-off set; the 1.1 GHz grade (grade/grade.mk) and the compact
-# derivative (compact/compact.mk), each with its own views. Each runs every
-# mode and corner of the sign-off command, then the project's own checks,
-# which read the views back against the whole run's extraction. Each part
-# runs to the end, and any failing fails the target.
+# Sign-off of the five layouts: release 1.1's, rebuilt to GDS with its
+# views; the functional ECO on it (eco/eco.mk); the 1.1 GHz grade
+# (grade/grade.mk); the compact derivative (compact/compact.mk); and release
+# 1.5's metal-only ECO on release 1.2's layout (eco/eco2.mk), whose views are
+# the 1.0 GHz grade's hand-off set. Each runs every mode and corner of the
+# sign-off command, then the project's own checks, which read the views back
+# against the whole run's extraction. Release 1.5's directed epoch bench then
+# runs on its RTL and final netlist, and must fail on release 1.2's netlist.
+# Each part runs to the end, and any failing fails the target.
 SIGNOFF_JOBS := 8
-signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views compact-gds compact-views
+signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views compact-gds compact-views \
+		eco2-gds eco2-views eco2-sources eco2-synth
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	if [ -f scripts/checks.mk ]; then $(MAKE) --no-print-directory -f scripts/checks.mk own-checks \
@@ -157,4 +160,9 @@ signoff: gds views eco1-gds eco1-views eco1-sources grade-gds grade-views compac
 	$(MAKE) --no-print-directory grade-checks || failed=1; \
 	$(MAKE) --no-print-directory compact-signoff || failed=1; \
 	$(MAKE) --no-print-directory compact-checks || failed=1; \
+	$(MAKE) --no-print-directory eco2-signoff || failed=1; \
+	$(MAKE) --no-print-directory eco2-checks || failed=1; \
+	$(MAKE) --no-print-directory eco2-epoch || failed=1; \
+	$(MAKE) --no-print-directory eco2-epoch-gates NETLIST=$(ECO2_DIR)/6_final.v || failed=1; \
+	$(MAKE) --no-print-directory eco2-epoch-gates-1-2 || failed=1; \
 	exit $$failed

@@ -6,8 +6,14 @@ design = "eco/eco2_design.json"
 # that of the patched RTL, for the equivalence checks.
 [files]
 synth = "build/eco2/synth/synth.v"
-def = "build/eco2/6_final.def"
-gds = "build/eco2/6_final.gds"
+def = "$layout_dir/6_final.def"
+gds = "$layout_dir/6_final.gds"
+
+# The folder of the layout to judge (-D layout_dir=DIR judges a copy
+# elsewhere). Sign-off refuses release 1.2's own layout here, because it is
+# the start of the frozen comparison.
+[vars]
+layout_dir = "build/eco2"
 
 # Seven-layer stack, written by flow/tech/make_tech.tcl at build time
 [platform]
