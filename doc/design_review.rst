@@ -264,8 +264,8 @@ change made or the reason for none.
    * - D1
      - An order rejected for another check hands its refilled bucket and its own epoch to the session's messages of the next three cycles, although it writes nothing. At a wrap this differs from the stored entry: an order rejected in the last epoch before a whole multiple of 2^28 epochs finds the full burst, and an order of the session within three cycles in the next epoch finds it too, where the rule on the stored entry gives T. Release 1.1 does the same at multiples of 2^24.
      - serious
-     - The interface's Token refill section states the hand-over and its effect at a wrap, which never gives more tokens than the true elapsed time. The RTL is not changed. The reference model keeps to the stored entry, so the directed bench checks that session against its own rule.
-     - ``eco1-epoch`` (cases "hand-over across the wrap" and "no hand-over after 4 cycles")
+     - The interface's Token refill section states the hand-over and its effect at a wrap, which never gives more tokens than the true elapsed time. Release 1.2's RTL is not changed. The reference model keeps to the stored entry, so the directed bench checks that session against its own rule. Release 1.5 fixes the finding on the 1.0 GHz grade's layout by a metal-only change: every decoded order stores the bucket that it hands on (eighth table).
+     - ``eco1-epoch`` (cases "hand-over across the wrap" and "no hand-over after 4 cycles"); for release 1.5 ``eco2-epoch`` and ``eco2-formal``
    * - D2
      - Forwarding at distances 1, 2 and 3, sourced by configurations and orders, across the 2^24 boundary.
      - case

@@ -226,9 +226,10 @@ budget for itself, and the chip's own grid must fit in the rest.
 Hand-off views
 --------------
 
-``make eco1-views`` writes the hand-off views of the ECO layout into
-``build/eco1/views``, and ``make signoff`` builds them from a clean
-checkout. ``make views`` writes release 1.1's into ``build/beaune_ptr/views``.
+``make eco2-views`` writes the hand-off views of release 1.5's layout, the
+1.0 GHz grade's, into ``build/eco2/views``, and ``make signoff`` builds them
+from a clean checkout. ``make eco1-views`` writes release 1.2's into
+``build/eco1/views``. ``make views`` writes release 1.1's into ``build/beaune_ptr/views``.
 
 ========================================= =====================================================
 file                                      contents
@@ -295,7 +296,8 @@ Which views belong to which grade:
 ====================================== =============================================
 folder                                 views of
 ====================================== =============================================
-``build/eco1/views``                   the 1.0 GHz grade (release 1.2's layout)
+``build/eco2/views``                   the 1.0 GHz grade (release 1.5's layout)
+``build/eco1/views``                   release 1.2's layout, kept
 ``build/beaune_ptr_1100mhz/views``     the 1.1 GHz grade
 ``build/beaune_ptr/views``             release 1.1's layout, kept for reference
 ====================================== =============================================
@@ -423,7 +425,8 @@ Which views belong to which layout:
 ====================================== =============================================
 folder                                 views of
 ====================================== =============================================
-``build/eco1/views``                   the 1.0 GHz grade (release 1.2's layout)
+``build/eco2/views``                   the 1.0 GHz grade (release 1.5's layout)
+``build/eco1/views``                   release 1.2's layout, kept
 ``build/beaune_ptr_1100mhz/views``     the 1.1 GHz grade
 ``build/beaune_ptr_compact/views``     the compact derivative
 ``build/beaune_ptr/views``             release 1.1's layout, kept for reference
@@ -437,6 +440,66 @@ others': every port group's worst setup and hold slack and the clock
 insertion of each functional model agreed with the routed block within
 5.6 ps (run final_6). The routing rules row is open on the derivative's
 configuration too, for the same reason as on the others.
+
+Release 1.5: stored bucket on every order
+-----------------------------------------
+
+Release 1.5 is release 1.2's layout (the 1.0 GHz grade) with a metal-only
+change: every decoded order, accepted or rejected, stores its session's
+token bucket (the interface's Token refill in release 1.5). Its sign-off
+configuration is ``beaune_ptr_eco2``, and the module, cell, ports, die,
+pins and pin order are release 1.2's. No cell is added, removed, resized or
+moved, so a chip that has release 1.2's base-layer masks takes release 1.5
+with new metal masks only. The layer-by-layer XOR of the two GDS files
+finds these layers changed, all within (97.8, 18.9) to (136.2, 52.2) um:
+
+====== ================ ==========
+layer  XOR area (um2)   polygons
+====== ================ ==========
+V1     0.005            14
+M2     0.148            27
+V2     0.012            38
+M3     0.255            32
+V3     0.013            30
+M4     0.445            24
+V4     0.013            22
+M5     0.782            17
+V5     0.012            16
+M6     2.118            9
+V6     0.008            8
+M7     1.553            4
+====== ================ ==========
+
+M1 and every layer below it, the text labels and the cell list are equal.
+The abstract (``beaune_ptr.lef``) equals release 1.2's in its size, every
+pin and every obstruction, so the chip's floorplan and routing over the
+block need no change.
+
+The 1.0 GHz grade's hand-off views now come from release 1.5's layout.
+``make eco2-views`` writes them into ``build/eco2/views`` with the same file
+and cell names, and ``make signoff`` builds them from a clean checkout and
+reads them back like the others. The timing at the ports is release 1.2's,
+because the two changed nets are inside the risk check: setup +76.2 ps at
+SS and hold +9.6 ps at FF at sign-off, the same clock arrivals to 0.01 ps.
+The workload's power rises by 0.15 mW (89.48 mW at TT), because rejected
+orders now write the token macros, and the drop on VDD reads 1.89%.
+
+====================================== ===================================== =====================================
+folder                                 views of                              token table written by
+====================================== ===================================== =====================================
+``build/eco2/views``                   the 1.0 GHz grade (release 1.5)       every decoded order, token configs
+``build/eco1/views``                   release 1.2's layout, kept             accepted orders, token configs
+``build/beaune_ptr_1100mhz/views``     the 1.1 GHz grade                     accepted orders, token configs
+``build/beaune_ptr_compact/views``     the compact derivative                accepted orders, token configs
+``build/beaune_ptr/views``             release 1.1's layout, kept             accepted orders, token configs
+====================================== ===================================== =====================================
+
+A chip whose host software counts on the new rule (a session rejected on
+every order needs no refresh) must take release 1.5's views and masks; the
+1.1 GHz grade and the compact derivative keep the old rule and the host's
+refresh guidance for idle and all-rejected sessions. The routing rules row
+is open on release 1.5's configuration too, for the same reason as on the
+others.
 
 Known limitations
 -----------------
@@ -452,7 +515,10 @@ Known limitations
   epoch of the window, 256 ns wide. The host must refresh an idle session
   within every 68.7 s (release 1.1: 4.29 s). The Beaune-PTR interface, Token
   refill, gives the formula, a worked example, the refresh rule and the
-  hand-over of a rejected order's bucket, and release 1.1's rule.
+  hand-over of a rejected order's bucket, and release 1.1's rule. In release
+  1.5 every decoded order writes the bucket, so the window counts from the
+  session's last decoded order, and only a session with no decoded order
+  for 68.7 s needs the refresh. The other layouts keep release 1.2's rule.
 - Macro model. The kit's ``fakeregfile_128x64`` has a typical Liberty view
   only, no usable simulation model and no layout. Every slow- and fast-corner
   figure of a path into or out of a macro, the hold at the macro inputs, the
@@ -465,7 +531,8 @@ Known limitations
   seven-layer technology because the specification removes only M8, M9, V7
   and V8. The flow router's own rule check on the final layout finds no
   violation, and its opens and shorts check no fault (release 1.2, and
-  release 1.1's layout, the 1.1 GHz grade and the compact derivative). All four sign-off configurations carry the row. Sign-off's
+  release 1.1's layout, the 1.1 GHz grade, the compact derivative and
+  release 1.5). All five sign-off configurations carry the row. Sign-off's
   own opens, shorts and top-layer items pass. The row stays open, so the
   block is not signed off.
 
@@ -513,6 +580,13 @@ Not checked
   it, but no chip router has connected to it.
 - Corner-specific wiring. One set of RC rules serves the slow and the fast
   corner.
+- Crosstalk on release 1.5's two new wires. In the scratch copy every other
+  net is held as plain special wiring, so the router kept the technology's
+  spacing to all of them and was not told of the 31 clock nets with a
+  non-default rule. Measured after the route (``make eco2-spacing``), the new
+  wires keep at least 0.234 um from those nets, against rule spacings of
+  0.036 to 0.064 um. The nearest clock wire of all is a leaf net without a
+  rule, 0.032 um away on M6.
 - Fanout, which neither the Liberty nor the constraints limit.
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's

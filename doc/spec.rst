@@ -106,7 +106,8 @@ on the write edge itself. U therefore chooses among the registered read data
 and three result registers (the U register and two history registers), taking
 the youngest match. The slot compares are made in D, so U sees a one-hot
 select. An order is accepted only if every check passes, and a rejected order
-writes nothing. A buy uses long headroom and a sell short headroom. An
+writes nothing, except in release 1.5, where every decoded order writes its
+token bucket (Stored bucket on every order). A buy uses long headroom and a sell short headroom. An
 accepted order also takes its notional from the account's credit and one token
 from its session's bucket.
 
@@ -759,7 +760,7 @@ Every other net keeps its wires exactly: the router sees them as fixed
 shapes in a scratch copy of the layout, and only the two nets' new wires
 are copied back into the database. Fill, taps, cells, the clock tree and the
 supply grid stay as they are, so the masks of the base layers and M1 do not
-change.
+change. The V1 vias where the new wires meet the pins do change.
 
 Targets
 ~~~~~~~
@@ -791,6 +792,23 @@ fails on release 1.2's RTL. Sign-off's own bench cannot reach 2^28 epochs,
 so a mutant that reverts the write enable survives it, and the directed
 bench kills it. The directed bench runs on the patched RTL, on the ECO's
 final netlist and on release 1.2's final netlist, where it must fail.
+
+Outcome
+~~~~~~~
+
+The edit moved A1 of ``_53681_`` and ``_53682_`` from ``net3970`` to
+``_14562_``, and the scratch route of the two nets ended with no violation.
+The final DEF differs from release 1.2's in those two nets alone, and
+sign-off counts no cell added, removed, resized or moved and two nets
+rerouted (run final_7; the ECO's run record has the detail). Twelve masks
+differ from release 1.2's, V1 and M2 to M7 with their vias, and M1 and
+everything below it are equal. On sign-off's extraction the write enables
+gained about 400 ps of setup at SS, and the new input's hold at FF is
++82.4 ps; the inverter's old loads lost 21.8 ps of setup and keep +660 ps.
+The block's figures are release 1.2's: setup +76.2 ps at SS and hold
++9.6 ps at FF at sign-off, with the power 0.15 mW higher on the bench's
+workload, because rejected orders now write the token macros. No remedy
+was needed.
 
 RTL freeze
 ----------

@@ -195,3 +195,17 @@ ci-eco2-function: eco2-sources
 	signoff run signoff/$(DESIGN)_$(ECO2).toml --only lock,design,bench,coverage,mutants -j 7 --out build/signoff/ci_$(ECO2)
 side-by-side-function: eco1-sources eco2-sources
 	$(MAKE) --no-print-directory -j 2 ci-eco1-function ci-eco2-function
+
+# The two changed nets alone over the new layout, for the run record
+.PHONY: eco2-nets-picture
+eco2-nets-picture: $(ECO2_DIR)/6_final.odb
+	DEF=$(ECO2_DIR)/6_final.def NETS="$$(tr '\n' ' ' < $(ECO2_DIR)/eco2_nets.txt)" PICTURE=runs/$(DESIGN)_eco2_nets.png \
+		TECH_DIR=$(TECH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) scripts/net_picture.tcl > $(ECO2_DIR)/nets_picture.log 2>&1 \
+		|| (tail -20 $(ECO2_DIR)/nets_picture.log; exit 1)
+
+# Closest clock wires to the changed nets, for the run record
+.PHONY: eco2-spacing
+eco2-spacing: $(ECO2_DIR)/6_final.odb
+	$(ECO2_ENV) SPACING_REPORT=$(ECO2_DIR)/spacing.rpt $(LAYOUT) eco/eco2_spacing.tcl > $(ECO2_DIR)/spacing.log 2>&1 \
+		|| (tail -20 $(ECO2_DIR)/spacing.log; exit 1)
+	column -t $(ECO2_DIR)/spacing.rpt
