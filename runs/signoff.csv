@@ -75,3 +75,22 @@ beaune_ptr_eco1,setup_slack_ns,0.076154
 beaune_ptr_eco1,synth_cells,32038
 beaune_ptr_eco1,timed_endpoints,38348
 beaune_ptr_eco1,wire_length_um,278393
+beaune_ptr_eco2,bench_check_cycles_per_order,1
+beaune_ptr_eco2,bench_converters,4
+beaune_ptr_eco2,bench_decision_cycles,6
+beaune_ptr_eco2,bench_render_cycles_per_order,2
+beaune_ptr_eco2,cell_area_um2,5896.65
+beaune_ptr_eco2,converter_cycles_per_order,8
+beaune_ptr_eco2,core_area_um2,24147.4
+beaune_ptr_eco2,core_aspect_ratio,1.6
+beaune_ptr_eco2,die_area_um2,24842
+beaune_ptr_eco2,excepted_endpoints,352
+beaune_ptr_eco2,exceptions,15
+beaune_ptr_eco2,hold_slack_ns,0.009641
+beaune_ptr_eco2,max_delays_ns,1
+beaune_ptr_eco2,period_ns,1
+beaune_ptr_eco2,power_mw,89.4805
+beaune_ptr_eco2,setup_slack_ns,0.076154
+beaune_ptr_eco2,synth_cells,32350
+beaune_ptr_eco2,timed_endpoints,38348
+beaune_ptr_eco2,wire_length_um,278401

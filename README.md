@@ -12,14 +12,17 @@ as one flat level, `beaune_ptr`, with 24 SRAM macros. From release 1.3 it
 also comes in a 1.1 GHz speed grade, `beaune_ptr_1100mhz`, with the same
 die, pins and pin order, and from release 1.4 in a compact derivative,
 `beaune_ptr_compact`, at 1.0 GHz in a die 14% smaller with every pin on
-its edge in the same order.
+its edge in the same order. Release 1.5, `beaune_ptr_eco2`, is the 1.0 GHz
+grade's layout with a metal-only change: every decoded order, accepted or
+rejected, stores its session's token bucket.
 
-![Routed layout of release 1.2, the ECO layout of run final_4](runs/beaune_ptr_eco1_final.png)
+![Routed layout of release 1.5, the 1.0 GHz grade, run final_7](runs/beaune_ptr_eco2_final.png)
 
 ## Releases
 
 | release | commit | records | what changed |
 |---|---|---|---|
+| 1.5 | not yet made | runs/eco2.rst, runs/final_7.rst | metal-only ECO on release 1.2's layout: every decoded order stores its token bucket, so a session rejected on every order keeps its last epoch current; two gate inputs moved, two nets routed again, twelve metal and via masks changed; the other four layouts unchanged |
 | 1.4 | 333499b | runs/release_1_4.rst, runs/compact.rst, runs/final_6.rst | a compact derivative of release 1.2's block, laid out again from synthesis in a 184.032 x 115.830 um die with release 1.2's pin edges and order; the other three layouts unchanged |
 | 1.3 | 9e27b14 | runs/release_1_3.rst, runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
@@ -45,6 +48,17 @@ build/beaune_ptr_1100mhz/views.
 
 ![Routed layout of the 1.1 GHz grade, run final_5](runs/beaune_ptr_1100mhz_final.png)
 
+Release 1.5 (eco/eco2_*, eco/eco2.mk, signoff/beaune_ptr_eco2.toml) keeps
+release 1.2's layout and moves the first OR input of both token bank
+write-enable gates from the accept net to `data_order`, the RTL patch
+eco/eco2_rtl.patch after release 1.2's. The two changed nets are routed in
+a scratch copy in which every other net is held as fixed wiring, and their
+wires are copied back, so the final DEF differs from release 1.2's in those
+two nets alone (runs/eco2.rst). The 1.0 GHz grade's hand-off views now
+come from this layout (build/eco2/views). Release 1.1's layout, release
+1.2's, the 1.1 GHz grade and the compact derivative keep the old token
+rule, in which only accepted orders and configurations write the table.
+
 Release 1.4 adds the compact derivative (compact/,
 signoff/beaune_ptr_compact.toml and its power sources): the same patched
 RTL and 1.0 GHz constraints, synthesized and laid out again in a 1.6:1 core
@@ -58,21 +72,20 @@ build/beaune_ptr_compact/views.
 
 ## Targets and results
 
-This is release 1.4, built from commit 333499b, and the figures below come
-from its release run (runs/release_1_4.rst), which gave every figure of run
-final_6 (runs/final_6.rst) again but the bench's simulation time. It signs
-off the four layouts that the release keeps: release 1.1's layout, release
-1.2's ECO layout (the 1.0 GHz grade), the 1.1 GHz grade and the compact
-derivative. `make signoff` on a clean checkout of that commit gave SIGNOFF
-OPEN on all four configurations: 28 checks passed on release 1.1's layout
-and 29 on each of the others, and on each the router's rule check stayed
-open on a fault of the sign-off command. All ten of the project's own
-checks passed on each layout. Sign-off's release bars (`signoff run
---release`), under which nothing may be open, then gave SIGNOFF FAIL on
-that same item on each configuration. The design is therefore **not signed
-off**. The figures of the first three layouts equal those of release 1.3.
-The release record and this README's release row were written in later
-commits, which change documents only.
+The figures below come from run final_7 (runs/final_7.rst), `make signoff
+SIGNOFF_FLAGS=--record` at commit 0773fbd, which signs off five layouts:
+release 1.1's layout, release 1.2's ECO layout, the 1.1 GHz grade, the
+compact derivative and release 1.5's layout. Release 1.5 has no release
+run yet: the run from a fresh clone with the release bars is still to be
+made. The last release, 1.4, is commit 333499b (runs/release_1_4.rst), and
+the figures of its four layouts in run final_7 equal its own.
+`make signoff` gave SIGNOFF OPEN on all five configurations: 27 checks
+passed on release 1.1's layout and 28 on each of the others (the record
+check does not apply in a run that records), and on each the router's rule
+check stayed open on a fault of the sign-off command. All ten of the
+project's own checks passed on each layout, and release 1.5's directed
+epoch bench passed on its final netlist and failed, as it must, on release
+1.2's. The design is therefore **not signed off**.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
@@ -80,28 +93,28 @@ path into or out of a macro, the hold at the macro inputs, the macro power
 (2 mW assumed for each macro at 1.0 GHz and 2.2 mW at 1.1 GHz, on top of its
 Liberty) and the static drop that rests on it are estimates.
 
-| target | limit | compact derivative (release 1.4) | 1.1 GHz grade (release 1.3) | 1.0 GHz grade (release 1.2) | release 1.1 |
-|---|---|---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz; 909 ps for the grade | met, +48.8 ps (shift +702.6 ps) | met, +41.0 ps (shift +594.7 ps) | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
-| hold at SS, TT and FF | 0 ps | met, +10.5 ps at FF | met, +6.7 ps at FF | met, +9.6 ps at FF | +9.7 ps at FF |
-| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 1.0 ns) | met (crossings bounded at 0.9 ns) | met (crossings bounded at 1.0 ns) | met |
-| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of up to 475 flops | met, 20 chains of up to 496 flops | met, 20 chains of 364 to 486 flops | same |
-| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.6 ps, 69.8 ps (est.) | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
-| SLVT share of cells | at most 35% | 1.47% | 1.92% | 1.77% | 0.98% |
-| outline | 1.6:1, 48% utilization, fixed at RTL freeze; the derivative 56%, die 21,100 to 21,550 um2 | die 184.032 x 115.830 um (21,316 um2), core 1.600:1, 55.9% at synthesis; release 1.2's pin edges and order (sign-off's frozen check) | same die, pins and pin order as release 1.2 (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
-| placed instances, with the 24 macros | about 37,000 (corrected plan) | 36,814 | 37,373 | 37,097 | 36,878 |
-| ECO size | goals set before the first ECO layout | none (laid out again) | none (laid out again) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
-| cell area | none set | 5,883.3 um2 | 5,936.3 um2 | 5,896.6 um2 | 5,874.4 um2 |
-| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
-| M6 and M7 tracks left to signals | at least 65% | 74.7%, 73.0% | 74.2%, 72.1% | 74.2%, 72.1% | same |
-| static IR drop | at most 2.5% a rail | 1.58% VDD, 2.03% VSS at 89.2 mW (est.) | 2.07% VDD at 95.6 mW (est.) | 1.87% VDD at 89.3 mW (est.) | same |
-| power without the macros, TT | none set | 16.23 mW | 17.54 mW | 16.41 mW | 16.37 mW |
-| converter cycles per order | at most 8 | 8 | 8 (4 converters, 2 cycles an order) | 8 | same |
-| cycles per decision | at most 1 | 1 | 1 | 1 | same |
-| decision latency | at most 7 cycles | 6 | 6 | 6 | same |
-| token refill window | none set | after whole multiples of 2^28 epochs (68.7 s) | after whole multiples of 2^28 epochs (62.5 s) | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
-| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | same |
-| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | every view read back clean | every view read back clean | same |
+| target | limit | compact derivative (release 1.4) | 1.1 GHz grade (release 1.3) | 1.0 GHz grade (release 1.5) | release 1.2 (the 1.0 GHz grade until release 1.4) | release 1.1 |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz; 909 ps for the grade | met, +48.8 ps (shift +702.6 ps) | met, +41.0 ps (shift +594.7 ps) | met, +76.2 ps (shift +711.6 ps) | met, +76.2 ps (shift +711.6 ps) | +66.6 ps (shift +711.6 ps) |
+| hold at SS, TT and FF | 0 ps | met, +10.5 ps at FF | met, +6.7 ps at FF | met, +9.6 ps at FF | met, +9.6 ps at FF | +9.7 ps at FF |
+| feed clock | 390.625 MHz, asynchronous | met (crossings bounded at 1.0 ns) | met (crossings bounded at 0.9 ns) | met (crossings bounded at 1.0 ns) | met (crossings bounded at 1.0 ns) | met |
+| scan shift at 100 MHz, chains | at most 500 flops | met, 20 chains of up to 475 flops | met, 20 chains of up to 496 flops | met, release 1.2's chains | met, 20 chains of 364 to 486 flops | same |
+| clock insertion delay, skew (core, SS) | 350 ps, 80 ps | 263.6 ps, 69.8 ps (est.) | 263.5 ps, 60.6 ps (est.) | 272.1 ps, 70.7 ps (est.) | 272.1 ps, 70.7 ps (est.: the earliest sinks are macro clock pins, ahead on purpose) | 272.1 ps, 70.7 ps (est.) |
+| SLVT share of cells | at most 35% | 1.47% | 1.92% | 1.77% | 1.77% | 0.98% |
+| outline | 1.6:1, 48% utilization, fixed at RTL freeze; the derivative 56%, die 21,100 to 21,550 um2 | die 184.032 x 115.830 um (21,316 um2), core 1.600:1, 55.9% at synthesis; release 1.2's pin edges and order (sign-off's frozen check) | same die, pins and pin order as release 1.2 (sign-off's frozen check) | release 1.2's die, pins and pin order, base layers, clock tree (sign-off's frozen check) | die 198.72 x 125.01 um, core 1.600:1, 47.9% at synthesis | same |
+| placed instances, with the 24 macros | about 37,000 (corrected plan) | 36,814 | 37,373 | 37,097 | 37,097 | 36,878 |
+| ECO size | goals set before the first ECO layout | none (laid out again) | none (laid out again) | 0 cells added, removed, resized or moved; 2 nets rerouted (2 to 20) | 601 cells added (at most 620), 382 removed (at most 500), none moved, 1,326 nets rerouted (at most 1,500) | none |
+| cell area | none set | 5,883.3 um2 | 5,936.3 um2 | 5,896.6 um2 | 5,896.6 um2 | 5,874.4 um2 |
+| routing layers, GDS layers | M1 to M7, nothing on M8, M9, V7, V8 | M2 to M7, no such shapes | M2 to M7, no such shapes | M2 to M7, no such shapes | M2 to M7, no such shapes | same |
+| M6 and M7 tracks left to signals | at least 65% | 74.7%, 73.0% | 74.2%, 72.1% | 74.2%, 72.1% | 74.2%, 72.1% | same |
+| static IR drop | at most 2.5% a rail | 1.58% VDD, 2.03% VSS at 89.2 mW (est.) | 2.07% VDD at 95.6 mW (est.) | 1.89% VDD at 89.5 mW (est.) | 1.87% VDD at 89.3 mW (est.) | same |
+| power without the macros, TT | none set | 16.23 mW | 17.54 mW | 16.41 mW | 16.41 mW | 16.37 mW |
+| converter cycles per order | at most 8 | 8 | 8 (4 converters, 2 cycles an order) | 8 | 8 | same |
+| cycles per decision | at most 1 | 1 | 1 | 1 | 1 | same |
+| decision latency | at most 7 cycles | 6 | 6 | 6 | 6 | same |
+| token refill window | none set | after whole multiples of 2^28 epochs (68.7 s) | after whole multiples of 2^28 epochs (62.5 s) | after whole multiples of 2^28 epochs (68.7 s) since the session's last decoded order | after whole multiples of 2^28 epochs (68.7 s) | after multiples of 2^24 epochs (4.29 s) |
+| DRC, LVS | no class beyond a stock block's | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | 0 beyond the stock markers, LVS clean | same |
+| timing models and abstract for integration | rebuilt by make from a clean checkout | every view read back clean | every view read back clean | every view read back clean; abstract equal to release 1.2's | every view read back clean | same |
 
 The planned size was first estimated at about 50,000 placed instances. The
 first routed layout (run final_1, 41,245) showed that estimate to be wrong,
@@ -112,7 +125,7 @@ cut for the count.
 
 ## Closed and open
 
-Closed on all four layouts: function (bench, coverage, mutants, gate-level
+Closed on all five layouts: function (bench, coverage, mutants, gate-level
 runs), equivalence, crossings, timing in both modes at every corner,
 clocks, electrical rules, placement, grid, power, static drop, DRC and LVS,
 the outline goals, and the project's own checks, the hand-off views'
@@ -128,9 +141,19 @@ order and outline), every target of the grade, and its aims of +20 ps of
 setup at SS and +5 ps of hold at FF. On the compact derivative also its
 outline goals, release 1.2's ports and pin order (sign-off's frozen check),
 every target of the 1.0 GHz grade, and its aims of +30 ps of setup at SS
-and +8 ps of hold at FF.
+and +8 ps of hold at FF. On release 1.5's layout also the frozen items of
+release 1.2's layout (base layers with the fill, clock tree, ports, pins and
+outline) and its size goals (no cell added, removed, resized or moved, 2 to
+20 nets rerouted), every target of the 1.0 GHz grade, and its aims of +8 ps
+of hold at FF and setup within 5 ps of release 1.2's. The new rule is
+covered by release 1.5's directed epoch bench, which passes on its RTL and
+final netlist and fails on release 1.2's RTL and netlist and on the
+reverted write enable, a proof that every stored entry equals the bucket
+handed on (which fails on release 1.2's RTL), and the equivalence check,
+which passes on the new netlist and parts release 1.2's netlist, and RTL
+that names `data_token_writer`, at the two write enables alone.
 
-Open: the router rule check inside the sign-off command, on all four
+Open: the router rule check inside the sign-off command, on all five
 configurations. Its script starts the router with the technology's top
 routing layer, Pad, although the limits set M7, and the router stops while
 reading the technology with "V9 does not have any vias", before any wire is
@@ -145,7 +168,10 @@ Not reached by sign-off's own simulations: sign-off's bench, gate
 simulation and mutants run the patched bench, which does not reach 2^24
 epochs, so they do not see the new rule; the project's directed epoch bench
 does, with a counter preset that only the project's own simulations can
-take. Thin margins: in the 1.0 GHz grade the clock skew over every
+take. For the same reason none of sign-off's drawn mutants touches release
+1.5's write enable, and a mutant that reverts it would survive sign-off's
+bench; the directed bench kills it (`make eco2-epoch-revert`). Release 1.5
+has not had its release run from a fresh clone yet. Thin margins: in the 1.0 GHz grade the clock skew over every
 register and macro pin is close to its 80 ps limit, because the macro pins
 lead on purpose, and hold at FF passes by 9.6 ps; in the 1.1 GHz grade hold
 at FF passes by 6.7 ps and the longest chain holds 496 flops of 500; in
@@ -167,15 +193,23 @@ command's early checks on the placed layout and the floorplan check, then
 builds the final layout and runs the equivalence check, the chain trace and
 the shift simulation on its netlist. For release 1.2 it then runs the
 sign-off command's lock, design, bench, coverage and mutant checks on the
-patched copies, the directed epoch bench, the refill proof and its failure
-on a wrong threshold, and the ECO's endpoint comparison, and prints how many
-of these steps passed. For release 1.3 it then runs the 1.1 GHz grade's
+patched copies (beside release 1.5's, on the other half of the machine),
+the directed epoch bench, the refill proof and its failure on a wrong
+threshold, and the ECO's endpoint comparison. For release 1.5 it then runs
+its directed epoch bench on its RTL and on release 1.2's, where it must
+fail, and the store proof with its failure on release 1.2's RTL. For release 1.3 it then runs the 1.1 GHz grade's
 flow through placement and scan stitching, its equivalence check, the
 floorplan check and the sign-off command's early checks, and for release
-1.4 the same for the compact derivative, the two flows side by side (about
-20 minutes in all). `make signoff` builds the four layouts from a
-clean checkout to GDS and their views and runs the four whole sign-offs and
-the project's own checks on each. `make grade-gds` builds the grade's
+1.4 the same for the compact derivative, the two flows side by side, and
+prints how many of these steps passed (17 minutes at the last run, beside a whole sign-off). `make
+signoff` builds the five layouts from a clean checkout to GDS and their
+views and runs the five whole sign-offs and the project's own checks on
+each, then release 1.5's directed epoch bench on its final netlist and on
+release 1.2's, where it must fail. `make eco2-gds` builds release 1.5's
+layout alone, `make eco2-views` its views into build/eco2/views, `make
+eco2-paths` times the changed paths before and after on sign-off's
+extraction, and `make eco2-gds-xor` and `make eco2-lef-compare` compare its
+GDS layer by layer and its abstract with release 1.2's. `make grade-gds` builds the grade's
 layout alone, and `make grade-views` its views into
 build/beaune_ptr_1100mhz/views; `make compact-gds` and `make compact-views`
 do the same for the compact derivative, and `make compact-power-sources`
@@ -196,14 +230,14 @@ step that each runs.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/ | the reference model, and models of the macro and the clock gate cell |
-| tb/, tests/ | the testbench, its make include for the two-converter run, and release 1.2's directed epoch bench and refill proof targets |
-| eco/ | release 1.2: the RTL, model and testbench patches, the ECO's endpoint comparison, layout steps and make include, its design description and refill proof |
+| tb/, tests/ | the testbench, its make include for the two-converter run, release 1.2's directed epoch bench and refill proof targets, and release 1.5's bench and store proof targets |
+| eco/ | release 1.2: the RTL, model and testbench patches, the ECO's endpoint comparison, layout steps and make include, its design description and refill proof; release 1.5 (eco2_*): its patches, edit, route and wire steps, make include, design description and store proof |
 | constraints/ | the `func` and `shift` modes, of each grade |
 | grade/ | release 1.3: the 1.1 GHz grade's make include, layout settings and design description |
 | compact/ | release 1.4: the compact derivative's make include and layout settings |
 | flow/ | the technology script, the flow library and the block's setup, floorplan, grid, clock and ECO files |
-| scripts/ | the project's own checks and report scripts |
-| signoff/ | the sign-off configurations of the four layouts, their power sources, the locked limits and the open items |
+| scripts/ | the project's own checks and report scripts, the GDS XOR and the abstract comparison |
+| signoff/ | the sign-off configurations of the five layouts, their power sources, the locked limits and the open items |
 | doc/ | specification, interface, integration notes, review tables |
 | runs/ | run table, run records and pictures |
 
@@ -214,3 +248,6 @@ above is fixed with it. Any later RTL change needs a reason from a report, a
 review or a failing test. Release 1.2's change, for the token refill window
 that the review of the first whole sign-off found (design review, third
 table, F3), is the patch eco/rtl.patch, and rtl/ itself is unchanged.
+Release 1.5's change, for the hand-over of a rejected order's bucket that
+the review of release 1.2's ECO found (design review, fifth table, D1), is
+the patch eco/eco2_rtl.patch, applied after it.
