@@ -639,8 +639,8 @@ edit and its slacks.
    * - G15
      - The wrap case covers one session, one bank and one reject reason.
      - case
-     - A second wrap case was added on a bank 1 session rejected for the halt ("halt rejects across the wrap on bank 1"). Headroom and collar rejects across a wrap, and every reason on each bank, are not run.
-     - ``eco2-epoch``; ``eco2-epoch-1-2`` and ``eco2-epoch-gates-1-2`` (fail on release 1.2 on both banks' cases)
+     - Wrap cases were added on a bank 1 session rejected for the halt ("halt rejects across the wrap on bank 1") and on bank 0 sessions rejected for headroom and for the collar. Further cases give every reject reason on each bank (the halt from configuration and from the feed, collar, headroom, credit, tokens, and malformed and out-of-range orders on bank 1), each with a reject after the wrap that stores a count below the burst, found with one epoch's refill an epoch later. The tokens cases and the malformed ones cannot part the two rules and pass on release 1.2.
+     - ``eco2-epoch``; ``eco2-epoch-1-2`` and ``eco2-epoch-gates-1-2`` (fail on release 1.2 on both banks' cases of every reason but the tokens and malformed or out-of-range orders)
    * - K1
      - On the fixed RTL, release 1.2's epoch bench fails its case "no hand-over after 4 cycles", because the halted order at the wrap minus 3 now stores a full bucket.
      - case

@@ -785,10 +785,18 @@ Release 1.2's bench, model and patches stay as they are and keep running for
 the layouts that keep its rule. A bench patch and a model patch, applied
 after release 1.2's, give the new rule. In the directed epoch bench the
 case "no hand-over after 4 cycles" now expects the full bucket that the
-halted order stored, and a new case rejects a session for credit on every
-order across a preset 2^28 wrap and then accepts it. A formal proof shows
-that the entry each order stores equals the bucket that it hands on, and
-fails on release 1.2's RTL. Sign-off's own bench cannot reach 2^28 epochs,
+halted order stored, and new cases reject a session on every order across a
+preset 2^28 wrap and then accept it, for credit, the halt on bank 1,
+headroom and the collar. Further cases give each reason that rejects a
+decoded order (configuration halt, feed halt, collar, headroom, credit and
+tokens) on each token bank, and malformed and out-of-range orders on
+bank 1. After the wrap each session with a decoded reason has one reject
+store a count below the burst, and its orders an epoch later find that
+count and one epoch's refill. A tokens reject stores the empty bucket that
+it found, the entry that release 1.2 keeps, so the tokens cases pass on
+release 1.2's RTL, as do those of malformed and out-of-range orders. A
+formal proof shows that the entry each order stores equals the bucket that
+it hands on, and fails on release 1.2's RTL. Sign-off's own bench cannot reach 2^28 epochs,
 so a mutant that reverts the write enable survives it, and the directed
 bench kills it. The directed bench runs on the patched RTL, on the ECO's
 final netlist and on release 1.2's final netlist, where it must fail.

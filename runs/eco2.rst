@@ -160,6 +160,26 @@ sign-off's bench on the reverted write enable   passes, 16 of 16 items: the muta
 ``ci-eco2-function`` (sign-off)                 lock, design, bench, coverage and mutants pass
 =============================================== ======================================================
 
+The table gives the bench as release 1.5's commit (5bb97bc) has it. The
+commits after it add fifteen cases (48 in all): headroom and
+collar rejects across the wrap on bank 0, and each reason that rejects a
+decoded order on each bank, with one reject after the wrap that stores a
+count below the burst, found an epoch later with one epoch's refill, and
+malformed and out-of-range orders on bank 1. Each new case also checks
+that its rejects carry its own reason. On that commit::
+
+    PASS eco2-epoch: every record as the release 1.5 rule gives, 48 cases
+    PASS eco2-epoch-gates: every record as the release 1.5 rule gives, on build/eco2/6_final.v
+    PASS eco2-epoch-gates-1-2: build/eco1/6_final.v fails the release 1.5 rule, 52 records differ from the rule; cases: ... (15 cases)
+    PASS eco2-epoch-revert: caught, 52 records differ from the rule; cases: ... (15 cases)
+
+Release 1.2's rule fails twelve of the new cases. The two tokens cases
+and the malformed one pass on it, because a tokens reject stores the empty
+bucket that release 1.2 keeps and a malformed order stores nothing under
+either rule. Each was seen to fail on a scratch mutant of the RTL (every
+decoded order taking a token, and malformed orders storing), and the
+reason check on a bench input that sent the wrong orders.
+
 Sign-off's own bench, gate simulation and mutants never reach a wrap, and
 below 2^24 epochs the new rule gives the same records as the old one, so a
 mutant that reverts the write enable survives them. We ran sign-off's

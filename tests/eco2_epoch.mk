@@ -7,7 +7,14 @@ EPOCH2_TARGETS := eco2-epoch eco2-epoch-1-2 eco2-epoch-gates eco2-epoch-gates-1-
 $(EPOCH2_TARGETS): EPOCH_ECO_DIR := $(ECO2_DIR)
 
 # Cases that miss on release 1.2's RTL and netlist, which keep the old write enable
-EPOCH2_MISSES := no hand-over after 4 cycles (session 61); credit rejects across the wrap (session 70); halt rejects across the wrap on bank 1 (session 200)
+EPOCH2_MISSES := no hand-over after 4 cycles (session 61); credit rejects across the wrap (session 70); \
+	halt rejects across the wrap on bank 1 (session 200); headroom rejects across the wrap (session 71); \
+	collar rejects across the wrap (session 72); configuration halt rejects on bank 0 (session 80); \
+	configuration halt rejects on bank 1 (session 208); feed halt rejects on bank 0 (session 81); \
+	feed halt rejects on bank 1 (session 209); collar rejects on bank 0 (session 82); \
+	collar rejects on bank 1 (session 210); headroom rejects on bank 0 (session 83); \
+	headroom rejects on bank 1 (session 211); credit rejects on bank 0 (session 84); \
+	credit rejects on bank 1 (session 212)
 
 # Sources under test
 EPOCH2_RTL ?= $(ECO2_DIR)/rtl
