@@ -38,6 +38,7 @@ $(ECO2_DIR)/5_1_edit.odb $(ECO2_DIR)/eco2_wires.tcl $(ECO2_DIR)/5_3_eco.odb $(EC
 .PHONY: eco2-edit eco2-route eco2-wires eco2-finish eco2-gds
 eco2-edit: $(ECO2_DIR)/5_1_edit.odb
 $(ECO2_DIR)/5_1_edit.odb: $(call stamp,eco/eco2_edit.tcl $(ECO2_START) $(FLOW_DEPS))
+	mkdir -p $(ECO2_DIR)
 	$(ECO2_ENV) ECO_START=$(ECO2_START) $(LAYOUT) eco/eco2_edit.tcl > $(ECO2_DIR)/5_1_edit.log 2>&1 \
 		|| (tail -30 $(ECO2_DIR)/5_1_edit.log; exit 1)
 
