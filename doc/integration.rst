@@ -586,7 +586,8 @@ Not checked
   non-default rule. Measured after the route (``make eco2-spacing``), the new
   wires keep at least 0.234 um from those nets, against rule spacings of
   0.036 to 0.064 um. The nearest clock wire of all is a leaf net without a
-  rule, 0.032 um away on M6.
+  rule, 0.032 um away on M6, and sign-off's slow-corner extraction gives
+  1.08 fF of coupling between it and ``_14562_`` (``make eco2-coupling``).
 - Fanout, which neither the Liberty nor the constraints limit.
 - Scan and test mode in the equivalence proof, which holds ``scan_en`` and
   ``test_mode`` at 0 and does not compare ``scan_out``. In sign-off's

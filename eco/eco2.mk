@@ -210,3 +210,9 @@ eco2-spacing: $(ECO2_DIR)/6_final.odb
 	$(ECO2_ENV) SPACING_REPORT=$(ECO2_DIR)/spacing.rpt $(LAYOUT) eco/eco2_spacing.tcl > $(ECO2_DIR)/spacing.log 2>&1 \
 		|| (tail -20 $(ECO2_DIR)/spacing.log; exit 1)
 	column -t $(ECO2_DIR)/spacing.rpt
+
+# Coupling of the changed nets on sign-off's slow-corner extraction, against release 1.2's
+.PHONY: eco2-coupling
+eco2-coupling:
+	$(PYTHON_EXE) scripts/spef_coupling.py $(ECO2_SIGNOFF)/parasitics/SS.spef $$(cat $(ECO2_DIR)/eco2_nets.txt) \
+		--before $(ECO_SIGNOFF)/parasitics/SS.spef

@@ -105,7 +105,18 @@ held nets are plain special wiring in the scratch copy. ``make
 eco2-spacing`` measures the new wires afterwards: they keep at least
 0.234 um from each of the 31 nets with a rule (rule spacing 0.036 to
 0.064 um), and the nearest clock wire of all, a leaf net without a rule,
-lies 0.032 um away on M6.
+lies 0.032 um away on M6. On sign-off's slow-corner extraction (``make
+eco2-coupling``), ``_14562_`` couples 1.08 fF of its 11.04 fF to that
+leaf net (``clknet_leaf_13_clock_htree_2_out``), whose wire capacitance
+rose from 4.09 to 4.70 fF. Sign-off's timing carries that load, but no
+crosstalk analysis was run, so the delay shift and the glitch that a
+switching neighbour gives are not known::
+
+    net           total_ff coupled_ff  neighbour                                to_it_ff its_total_ff before_ff
+    net3970          8.359      4.707  _29200_                                     0.914       16.353    15.751
+    _14562_         11.039      7.690  _07671_                                     1.295        3.174     2.424
+                                       ...
+                                       clknet_leaf_13_clock_htree_2_out            1.082        4.703     4.086
 
 Mask layers
 -----------
@@ -160,13 +171,13 @@ sign-off's bench on the reverted write enable   passes, 16 of 16 items: the muta
 ``ci-eco2-function`` (sign-off)                 lock, design, bench, coverage and mutants pass
 =============================================== ======================================================
 
-The table gives the bench as release 1.5's commit (5bb97bc) has it. The
-commits after it add fifteen cases (48 in all): headroom and
+The table gives the bench as run final_7 ran it. Before the release
+commit, fifteen cases were added (48 in all): headroom and
 collar rejects across the wrap on bank 0, and each reason that rejects a
 decoded order on each bank, with one reject after the wrap that stores a
 count below the burst, found an epoch later with one epoch's refill, and
 malformed and out-of-range orders on bank 1. Each new case also checks
-that its rejects carry its own reason. On that commit::
+that its rejects carry its own reason. On the working build::
 
     PASS eco2-epoch: every record as the release 1.5 rule gives, 48 cases
     PASS eco2-epoch-gates: every record as the release 1.5 rule gives, on build/eco2/6_final.v
