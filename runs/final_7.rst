@@ -110,6 +110,5 @@ Release 1.5's hand-off views read back within 5.4 ps of the routed block at
 every corner in the functional models and within 5.1 ps in the shift
 models (release 1.2's: 5.5 and 5.1 ps).
 
-What was not run: the release bars (``signoff run --release``) and a build
-from a fresh clone. They belong to the release run, which has not been made
-for release 1.5.
+This run did not include the release bars (``signoff run --release``) or a
+build from a fresh clone. The release run made both (runs/release_1_5.rst).

@@ -38,3 +38,4 @@ final_6,whole sign-off of the four layouts at fbfcaf8 (all OPEN: routing tool ro
 release_1_4,whole sign-off of the four layouts (all OPEN: routing tool row; 10 of 10 own checks each) and release bars on all four (FAIL: routing) at 333499b,+66.6 (1.1) / +76.2 (ECO) / +41.0 (1.1 GHz) / +48.8 (compact) func SS; +711.6 / +711.6 / +594.7 / +702.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) / +6.7 (1.1 GHz) / +10.5 (compact) (FF),0,0 (31876 / 32408 / 31583 / 28645 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) and 5936 (1.1 GHz) cells; 20673 core / 5883 (compact) cells
 eco2,metal-only ECO on release 1.2's layout to GDS (two A1 pins moved; two nets routed in a scratch copy with every other net held) and a first whole sign-off on the working tree before 0773fbd (FAIL: routing without its pending row yet and no record row),+76.2 func SS / +711.6 shift SS,0,+9.6 (FF),0 (scratch route),0 (32408 stock markers not judged),24147 core / 5897 cells
 final_7,whole sign-off of the five layouts at 0773fbd (all OPEN: routing tool row; 10 of 10 own checks each; release 1.5's directed bench passes on its netlist and fails on release 1.2's),+66.6 (1.1) / +76.2 (ECO) / +41.0 (1.1 GHz) / +48.8 (compact) / +76.2 (1.5) func SS; +711.6 / +711.6 / +594.7 / +702.6 / +711.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) / +6.7 (1.1 GHz) / +10.5 (compact) / +9.6 (1.5) (FF),0,0 (31876 / 32408 / 31583 / 28645 / 32408 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) and 5936 (1.1 GHz) and 5897 (1.5) cells; 20673 core / 5883 (compact) cells
+release_1_5,whole sign-off of the five layouts (all OPEN: routing tool row; 10 of 10 own checks each; release 1.5's directed bench passes on its RTL and netlist and fails on release 1.2's) and release bars on all five (FAIL: routing) at 8c101cc,+66.6 (1.1) / +76.2 (ECO) / +41.0 (1.1 GHz) / +48.8 (compact) / +76.2 (1.5) func SS; +711.6 / +711.6 / +594.7 / +702.6 / +711.6 shift SS,0,+9.7 (1.1) / +9.6 (ECO) / +6.7 (1.1 GHz) / +10.5 (compact) / +9.6 (1.5) (FF),0,0 (31876 / 32408 / 31583 / 28645 / 32408 stock markers not judged),24147 core / 5874 (1.1) and 5897 (ECO) and 5936 (1.1 GHz) and 5897 (1.5) cells; 20673 core / 5883 (compact) cells

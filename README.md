@@ -22,7 +22,7 @@ rejected, stores its session's token bucket.
 
 | release | commit | records | what changed |
 |---|---|---|---|
-| 1.5 | not yet made | runs/eco2.rst, runs/final_7.rst | metal-only ECO on release 1.2's layout: every decoded order stores its token bucket, so a session rejected on every order keeps its last epoch current; two gate inputs moved, two nets routed again, twelve metal and via masks changed; the other four layouts unchanged |
+| 1.5 | 8c101cc | runs/release_1_5.rst, runs/eco2.rst, runs/final_7.rst | metal-only ECO on release 1.2's layout: every decoded order stores its token bucket, so a session rejected on every order keeps its last epoch current; two gate inputs moved, two nets routed again, twelve metal and via masks changed; the other four layouts unchanged |
 | 1.4 | 333499b | runs/release_1_4.rst, runs/compact.rst, runs/final_6.rst | a compact derivative of release 1.2's block, laid out again from synthesis in a 184.032 x 115.830 um die with release 1.2's pin edges and order; the other three layouts unchanged |
 | 1.3 | 9e27b14 | runs/release_1_3.rst, runs/speed_1100mhz.rst, runs/final_5.rst | a 1.1 GHz speed grade of release 1.2's block, laid out again from synthesis in the same die, pins and pin order; release 1.1's layout and the release 1.2 ECO unchanged |
 | 1.2 | 66b44f0 | runs/release_1_2.rst, runs/final_4.rst, runs/eco1.rst | 28-bit token epoch, taken as a functional ECO on release 1.1's routed layout: an idle session finds a full bucket after 2^24 epochs, and the refill window opens only after 2^28 epochs (68.7 s) |
@@ -75,17 +75,17 @@ build/beaune_ptr_compact/views.
 The figures below come from run final_7 (runs/final_7.rst), `make signoff
 SIGNOFF_FLAGS=--record` at commit 0773fbd, which signs off five layouts:
 release 1.1's layout, release 1.2's ECO layout, the 1.1 GHz grade, the
-compact derivative and release 1.5's layout. Release 1.5 has no release
-run yet: the run from a fresh clone with the release bars is still to be
-made. The last release, 1.4, is commit 333499b (runs/release_1_4.rst), and
-the figures of its four layouts in run final_7 equal its own.
-`make signoff` gave SIGNOFF OPEN on all five configurations: 27 checks
-passed on release 1.1's layout and 28 on each of the others (the record
-check does not apply in a run that records), and on each the router's rule
-check stayed open on a fault of the sign-off command. All ten of the
-project's own checks passed on each layout, and release 1.5's directed
-epoch bench passed on its final netlist and failed, as it must, on release
-1.2's. The design is therefore **not signed off**.
+compact derivative and release 1.5's layout. The release run of release
+1.5 (runs/release_1_5.rst) built the five layouts again from a fresh clone
+of the release commit, 8c101cc, to the same final DEFs and gave the same
+figures. Its `make signoff` gave SIGNOFF OPEN on all five configurations:
+28 checks passed on release 1.1's layout and 29 on each of the others, and
+on each the router's rule check stayed open on a fault of the sign-off
+command. All ten of the project's own checks passed on each layout, and
+release 1.5's directed epoch bench passed on its RTL and final netlist and
+failed, as it must, on release 1.2's. Under the release bars (`signoff
+run --release`) that same item failed on each configuration. The design
+is therefore **not signed off**.
 
 Figures marked (est.) are estimates. The kit's SRAM macro has a typical
 Liberty view only and no layout, so every slow- and fast-corner figure of a
@@ -170,9 +170,8 @@ epochs, so they do not see the new rule; the project's directed epoch bench
 does, with a counter preset that only the project's own simulations can
 take. For the same reason none of sign-off's drawn mutants touches release
 1.5's write enable, and a mutant that reverts it would survive sign-off's
-bench; the directed bench kills it (`make eco2-epoch-revert`). Release 1.5
-has not had its release run from a fresh clone yet. Thin margins: in the 1.0 GHz grade the clock skew over every
-register and macro pin is close to its 80 ps limit, because the macro pins
+bench; the directed bench kills it (`make eco2-epoch-revert`). Thin
+margins: in the 1.0 GHz grade the clock skew over every register and macro pin is close to its 80 ps limit, because the macro pins
 lead on purpose, and hold at FF passes by 9.6 ps; in the 1.1 GHz grade hold
 at FF passes by 6.7 ps and the longest chain holds 496 flops of 500; in
 the compact derivative the VSS drop is 2.03% of 2.5% at its east edge and
@@ -197,20 +196,25 @@ patched copies (beside release 1.5's, on the other half of the machine),
 the directed epoch bench, the refill proof and its failure on a wrong
 threshold, and the ECO's endpoint comparison. For release 1.5 it then runs
 its directed epoch bench on its RTL and on release 1.2's, where it must
-fail, and the store proof with its failure on release 1.2's RTL. For release 1.3 it then runs the 1.1 GHz grade's
-flow through placement and scan stitching, its equivalence check, the
-floorplan check and the sign-off command's early checks, and for release
-1.4 the same for the compact derivative, the two flows side by side, and
-prints how many of these steps passed (17 minutes at the last run, beside a whole sign-off). `make
+fail, and the store proof with its failure on release 1.2's RTL. For
+release 1.3 it then runs the 1.1 GHz grade's flow through placement and
+scan stitching, its equivalence check, the floorplan check and the sign-off
+command's early checks, and for release 1.4 the same for the compact
+derivative, the two flows side by side, and prints how many of these steps
+passed (17 minutes at the last run, beside a whole sign-off). Before `make
+ci`, .ci/run installs any of the distribution's packages that the make
+rules call (make, Tcl, patch and the like) that is missing, and stops if
+the sign-off command, Verilator, sby or tclsh is not on the path. `make
 signoff` builds the five layouts from a clean checkout to GDS and their
 views and runs the five whole sign-offs and the project's own checks on
 each, then release 1.5's directed epoch bench on its final netlist and on
 release 1.2's, where it must fail. `make eco2-gds` builds release 1.5's
 layout alone, `make eco2-views` its views into build/eco2/views, `make
 eco2-paths` times the changed paths before and after on sign-off's
-extraction, and `make eco2-gds-xor` and `make eco2-lef-compare` compare its
-GDS layer by layer and its abstract with release 1.2's. `make grade-gds` builds the grade's
-layout alone, and `make grade-views` its views into
+extraction, `make eco2-gds-xor` and `make eco2-lef-compare` compare its
+GDS layer by layer and its abstract with release 1.2's, and `make
+eco2-coupling` lists the coupling of its two changed nets on sign-off's
+extraction. `make grade-gds` builds the grade's layout alone, and `make grade-views` its views into
 build/beaune_ptr_1100mhz/views; `make compact-gds` and `make compact-views`
 do the same for the compact derivative, and `make compact-power-sources`
 writes its bump feed points for sign-off. `make eco1-views` writes the
@@ -221,8 +225,8 @@ build/beaune_ptr/views. `make hold-buffers` counts the hold buffers of each
 back-end stage of release 1.1's layout by the pins that they end on.
 
 The project needs the machine's sign-off command `signoff`, and the open
-tools Verilator, OpenROAD and KLayout with the ASAP7 platform under
-`$FLOW_HOME`. Synthesis, place and route, the simulator and the equivalence
+tools Verilator, SymbiYosys (sby, for the refill and store proofs), OpenROAD
+and KLayout with the ASAP7 platform under `$FLOW_HOME`. Synthesis, place and route, the simulator and the equivalence
 checker are named only in tools/, whose README gives their versions and the
 step that each runs.
 
