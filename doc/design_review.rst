@@ -51,7 +51,7 @@ Findings on the first plan
    * - R6
      - A core reset after three words of a feed frame resumes mid-frame and parses the fourth word as a header. A feed reset alone leaves the parser holding half a message.
      - serious
-     - After any reset that clears the FIFO the feed path drops words up to the next ``md_tlast``, and both resets return the parser to a message boundary. A message whose ``md_tlast`` falls elsewhere than its type says is dropped and counted.
+     - After any reset that clears the FIFO the feed path discards words, counting none, up to and including the next ``md_tlast``, and both resets return the parser to a message boundary. A message whose ``md_tlast`` falls elsewhere than its type says is dropped and counted.
      - runs ``test=feed_reset``, ``test=crossing_reset`` and ``test=feed``
    * - R7
      - A core reset between the two beats of an egress packet clears the egress pointers after the TCP engine took beat 1, and the next order's beats are joined to the half order.

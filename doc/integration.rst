@@ -123,11 +123,11 @@ reset alone    what the neighbours see                                      reco
                Messages taken and not yet answered are abandoned without a  after both pins are high. The host must configure every
                record, and an open egress packet is abandoned. Every table  entry and release every symbol again.
                entry is closed, the sequence number restarts at 0 and the
-               feed statistics restart. The feed path drops words up to
+               feed statistics restart. The feed path discards words up to
                and including the next ``md_tlast``.
 ``feed_rst_n`` ``md_tready`` low from the fourth feed edge. The feed path   ``md_tready`` within 16 feed cycles after both pins are high.
-               drops words up to and including the next ``md_tlast``, and   The order stream never stops, and the tables keep their
-               the dropped and applied counts restart.                      values, so a symbol keeps its last price and band until the
+               discards words up to and including the next ``md_tlast``,    The order stream never stops, and the tables keep their
+               and the dropped and applied counts restart.                  values, so a symbol keeps its last price and band until the
                                                                             feed sends it again.
 ============== ============================================================ ============================================================
 
@@ -513,12 +513,13 @@ Known limitations
   them, and none is ever wrongly accepted. The first order is rejected
   outright when the bucket was left empty and the order falls in the first
   epoch of the window, 256 ns wide. The host must refresh an idle session
-  within every 68.7 s (release 1.1: 4.29 s). The Beaune-PTR interface, Token
+  between 16.8 ms and 60 s after its last write (release 1.1: later than W
+  epochs and earlier than 2^24 epochs, 4.29 s). The Beaune-PTR interface, Token
   refill, gives the formula, a worked example, the refresh rule and the
   hand-over of a rejected order's bucket, and release 1.1's rule. In release
   1.5 every decoded order writes the bucket, so the window counts from the
-  session's last decoded order, and only a session with no decoded order
-  for 68.7 s needs the refresh. The other layouts keep release 1.2's rule.
+  session's last decoded order, and a session needs the refresh only while
+  it sends no decoded order. The other layouts keep release 1.2's rule.
 - Macro model. The kit's ``fakeregfile_128x64`` has a typical Liberty view
   only, no usable simulation model and no layout. Every slow- and fast-corner
   figure of a path into or out of a macro, the hold at the macro inputs, the

@@ -118,10 +118,13 @@ When bit 8 or bit 9 is set, bits 10 to 14 are zero and no table is read or
 written. For a feed statistics message, with or without reject reasons,
 ``[47:32]`` counts the feed messages
 dropped and ``[63:48]`` the feed messages applied, each modulo 65,536 since the
-later of the two resets. The counts include every message whose last word was
-taken on ``md_*`` at least 64 core cycles before the statistics message was
-taken. A word taken before the first rise of ``ord_tready`` after a core
-reset counts here as taken at that rise.
+later of the two resets. A statistics message taken from the fourth core edge
+after either reset pin falls counts only what follows that reset. The counts
+include every message whose last word was taken on ``md_*`` at least 64 core
+cycles before the statistics message was taken. A dropped message can be
+counted as early as the handshake of its first word. A word taken before the
+first rise of ``ord_tready`` after a core reset counts here as taken at that
+rise.
 
 Tables
 ------
@@ -274,8 +277,9 @@ The windows of the rule above now open after whole multiples of 2^28
 epochs since the session's last decoded order, not its last accepted one.
 A session whose orders are all rejected therefore stays out of the windows
 as long as it sends an order at least once every 2^28 - W epochs, which is
-more than 68 s for every burst and rate. A session with no orders at all,
-or whose orders are all malformed, is idle and needs the refresh as before.
+more than 68 s for every burst and rate. A session with no decoded order (no
+orders at all, or only malformed or out-of-range ones) is idle and needs the
+refresh as before.
 
 For example, session 9 has burst 10, rate shift 0 and no tokens left after
 an accepted order at epoch 5,000. Its account then runs out of credit, and
@@ -436,14 +440,15 @@ Rejected orders and configuration messages send no text.
 Rates and latency
 -----------------
 
-When ``ack_ready`` has been high since the previous edge and the egress
-buffer has room, ``ord_tready`` is high at every edge, apart from the gap
-after a symbol halt message and while accepted orders wait for the renderer.
-The record of a message taken at edge n is on ``ack_data`` with ``ack_valid``
-high by edge n + 7 when ``ack_ready`` has been high since edge n and since the
-oldest record still waiting at edge n was taken. With four converters and ``tx_tready`` high, the
-renderer sends one order every two cycles, of one beat or two. With two
-converters it sends one every four cycles.
+When ``ack_ready`` was high at the previous edge and is high at this one, and
+the egress buffer has room for a two-beat text, ``ord_tready`` is high at
+every edge, apart from the gap after a symbol halt message and while accepted
+orders wait for the renderer. The record of a message taken at edge n is taken
+at edge n + 7 or earlier when ``ack_ready`` has been high since edge n and
+since the oldest record still waiting at edge n was taken. With four
+converters and ``tx_tready`` high, the renderer sends one order every two
+cycles, of one beat or two. With two converters it sends one every four
+cycles.
 
 Resets
 ------
@@ -451,12 +456,13 @@ Resets
 Both reset pins are asynchronous and active low. Each must stay low for at
 least 64 ns with both clocks running. The block samples each pin with
 synchronizers in every clock domain that the reset clears, so that the pins'
-edges reach every flop on a clock edge.
+edges reach every flop on a clock edge. Power-up needs a core reset; a feed
+reset is optional.
 
 ================ ===================================================================================
 reset            clears
 ================ ===================================================================================
-``core_rst_n``   all core logic, the records and text in flight, the crossing FIFO on both sides and the parser
+``core_rst_n``   all core logic, the records and text in flight, the feed input register, the crossing FIFO on both sides and the parser
 ``feed_rst_n``   the feed input register, the crossing FIFO on both sides and the parser
 ================ ===================================================================================
 
@@ -470,17 +476,18 @@ without a record.
 
 A core reset abandons an open egress packet, so the TCP engine's receive side
 must be reset with ``core_rst_n``. A core reset also writes every symbol,
-position, credit and token entry to a closed state: configuration halt set,
-feed halt clear, price, band, headroom, credit and tokens zero. Every order is
-rejected until the host configures its entries and releases its symbol. The
-host should release a symbol only after the feed has sent it, since a price
-of zero passes the collar of an entry that the feed has not written.
+position, credit and token entry to a closed state, in which every field is
+zero but the configuration halt, which is set. Every order is rejected until
+the host configures its entries and releases its symbol. The host should
+release a symbol only after the feed has sent it, since a price of zero passes
+the collar of an entry that the feed has not written.
 
 After any reset that clears the crossing FIFO, the feed path discards words up
-to and including the next ``md_tlast``, and the parser starts at the next
-message. The block cannot tell whether the reset ended at a message boundary,
-so the first message that starts after the reset is discarded too. A message
-cut by a reset counts as neither dropped nor applied. ``md_tready`` rises within 16 feed cycles after both pins are high.
+to and including the next ``md_tlast``, counting them neither as dropped nor
+as applied, and the parser starts at the next message. So when a reset ends
+inside a message its tail is discarded, and when it ends between messages the
+whole of the next message is. A message cut by a reset counts as neither
+dropped nor applied. ``md_tready`` rises within 16 feed cycles after both pins are high.
 ``ord_tready`` rises within 160 core cycles after ``core_rst_n`` rises, once
 the tables are initialized, and a beat can be taken at the first edge at which
 it is high. A feed reset alone does not stop the order stream.

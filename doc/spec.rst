@@ -47,20 +47,20 @@ output therefore falls on its own clock, and the logic behind it is never in
 reset while the output is still high. The design has no asynchronous clear,
 so every functional flop is a scan flop.
 
-============== ================================================= ===========================================================
-reset          domains and logic cleared                         handshake outputs
-============== ================================================= ===========================================================
-``core_rst_n`` core logic, both sides of the FIFO, the parser    ``ord_tready``, ``ack_valid``, ``tx_tvalid``, ``md_tready``
-``feed_rst_n`` feed pin register, both sides of the FIFO, parser ``md_tready``
-============== ================================================= ===========================================================
+============== ================================================================== ===========================================================
+reset          domains and logic cleared                                          handshake outputs
+============== ================================================================== ===========================================================
+``core_rst_n`` core logic, feed pin register, both sides of the FIFO, the parser  ``ord_tready``, ``ack_valid``, ``tx_tvalid``, ``md_tready``
+``feed_rst_n`` feed pin register, both sides of the FIFO, parser                  ``md_tready``
+============== ================================================================== ===========================================================
 
 The minimum low time of either pin is 64 ns. It covers four edges of the
 slower feed clock (10.2 ns) for the synchronizer and the port clear, the
 overlap in which both sides of the FIFO are in reset with their synchronized
 pointer copies at zero (three edges of each clock, 7.7 ns on the feed side),
-and a margin of more than four times for clocks started late by the chip's
-reset sequencer. After a core reset the tables are initialized in 128 cycles,
-and ``ord_tready`` rises within 160 core cycles of the pin's release.
+and leaves a margin of more than three times (64 ns against 17.9 ns). After a
+core reset the tables are initialized in 128 cycles, and ``ord_tready`` rises
+within 160 core cycles of the pin's release.
 
 Units
 -----
@@ -68,7 +68,7 @@ Units
 ==================== ============================================================================================================
 module               function
 ==================== ============================================================================================================
-``feed_fifo``        feed pin register, 16 x 73-bit crossing FIFO with Gray pointers, drop to the next ``md_tlast`` after a reset
+``feed_fifo``        feed pin register, 16 x 73-bit crossing FIFO with Gray pointers, discard up to the next ``md_tlast`` after a reset
 ``md_parser``        message framing and checks, symbol-state write requests, dropped and applied counts
 ``ord_decoder``      order pin register, message decode, range checks, 32 x 32 notional in two stages
 ``risk_check``       table reads, the one-cycle update loop with forwarding, decision, initialization, symbol write port
@@ -127,11 +127,11 @@ write mask. The result registers carry only the configuration halt. A parser
 write at the edge at which an order reads the same symbol is registered beside
 the read and replaces the parser's fields of the read data in D.
 
-The record of a message leaves on ``ack_data`` by edge 7, which leaves three
-edges after W for the ack queue and the output stage. ``ord_tready`` is a
-register. It is high only while the ack queue and the render queue have room
-for every message that could be in flight, so neither queue can overflow and
-the pipeline needs no stall.
+The record of a message is taken from ``ack_data`` at edge 7 or earlier while
+``ack_ready`` allows it, which leaves three edges after W for the ack queue
+and the output stage. ``ord_tready`` is a register. It is high only while the
+ack queue and the render queue have room for every message that could be in
+flight, so neither queue can overflow and the pipeline needs no stall.
 
 Renderer
 --------
